@@ -1,0 +1,188 @@
+===============================
+Seacoast-REN integration notes
+===============================
+
+Seacoast-REN is the ten-wide register rename block of the server core, one per
+core. It is a flat hard block with an L-shaped outline. The branch-resolution
+unit of the core is placed in its northeast notch, decode to the north and
+dispatch to the south. The outline and pin positions are provisional until RTL
+freeze. The design is specified in ``doc/specification.rst`` and its ports in
+``doc/interface.rst``.
+
+What you must connect
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Neighbour
+     - Ports
+     - Edge
+   * - Core clock
+     - ``core_clk``
+     - west
+   * - Core reset, synchronous to ``core_clk``
+     - ``core_rst``
+     - west, north end
+   * - Decode
+     - ``decode_valid``, ``decode_lane_valid``, ``decode_uop``,
+       ``decode_ready``
+     - north edge of the west arm
+   * - Dispatch
+     - ``dispatch_valid``, ``dispatch_lane_valid``, ``dispatch_uop``,
+       ``dispatch_credit``
+     - south
+   * - Reorder buffer
+     - ``retire_count``
+     - east edge of the lower arm
+   * - Branch-resolution unit
+     - ``flush_valid``, ``flush_checkpoint``, ``flush_lane``
+     - notch inner edges
+   * - Status and debug bus
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - west
+   * - Scan controller
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+   * - Power
+     - VDD and VSS on the M9 straps
+     - bumps over the block
+
+Every input must meet the budget given in ``doc/interface.rst``, section Ports.
+The budgets assume a BUFx2_ASAP7_75t_L driving each input and 10 fF on each
+output. No output depends combinationally on an input, so you can close the
+paths on each side of the boundary separately.
+
+The block uses every metal layer up to M9 (signals on M1 to M7, power grid on M8
+and M9). Chip routing must not cross it.
+
+Clocks and reset
+================
+
+``core_clk`` is the only clock. It runs at 800 MHz in functional mode and at up
+to 100 MHz during scan shift, on the same pin. It must run whenever
+``core_rst`` is high, because the reset is synchronous.
+
+``core_rst`` must be synchronous to ``core_clk``. If your reset source is
+asynchronous, synchronize it before the block. Hold ``core_rst`` high for at
+least one cycle. The block registers it once, so it enters reset one edge after
+the first edge that samples ``core_rst`` high.
+
+After the first edge that samples ``core_rst`` low, the block refills its free
+lists. It takes 16 edges before the first group can be handed over, and the
+register port samples no request before the same edge. Decode can keep a group
+waiting through that time. ``decode_ready`` rises when the block is ready.
+
+A reset of the block discards every group it holds, including a group handed
+over by decode or taken by dispatch at the edge that first samples
+``core_rst`` high. Decode, dispatch, the reorder buffer and the branch-resolution
+unit must therefore be reset together with it. After reset, dispatch starts
+again with 8 credits and group number 0, and no credit, retire or flush may
+refer to a group from before the reset.
+
+Credit contract
+===============
+
+The block holds 8 credits after reset, one for each group that the dispatch side
+can accept. The block spends one credit for each group that dispatch takes. Dispatch
+returns one credit, as one cycle of ``dispatch_credit`` high, for each group
+whose slot it frees, and that includes groups discarded by a flush. It must
+never return more credits than groups taken. ``dispatch_credit`` is a single
+bit, so at most one credit returns per cycle.
+
+For one group per cycle, the credit for a group taken at edge *t* must be
+sampled by the block at edge *t*\ +6 at the latest. A slower return costs
+throughput but is otherwise legal.
+
+Dispatch must number the groups it takes as the block does: 0 after reset, one
+more for each group taken, and g+1 for the group taken after a flush of group g,
+all modulo 64. That number is the checkpoint index of the flush port.
+
+Retire contract
+===============
+
+``retire_count`` reports the groups, 0 to 3, that the reorder buffer retires in
+the cycle. Retire only groups that dispatch has taken and no flush has
+discarded, in the order in which they were taken, and never more than are
+dispatched and not yet retired. The block reads one retired group per cycle and
+keeps the rest in a pending count, so short bursts of three are fine. Tags come
+back to the free lists only through retire, so a reorder buffer that stops
+retiring will in time stall renaming.
+
+Legal flushes
+=============
+
+The branch-resolution unit raises ``flush_valid`` for one cycle with the group
+number and the lane of the mispredicted branch. A flush is legal only for a
+group that holds a branch, that dispatch took before the edge that samples the
+flush, and that has been neither retired nor discarded. The lane must be a valid
+lane of the group, and no higher than its surviving lanes if an earlier flush
+cut it. The exact rules are in ``doc/interface.rst``, section Flush.
+
+Flushes may come in any cycle, also back to back and during a recovery. A later
+flush restarts the recovery. Decode must present the correct path from the
+cycle after the flush is sampled, and the block dispatches the first correct
+group at most 8 cycles after the flush edge.
+
+Scan
+====
+
+The design is full scan with 16 chains. Connect ``scan_in[i]`` and
+``scan_out[i]`` to chain *i* of the core's scan network, and drive ``scan_en``
+high for shift and low for capture and functional operation. ``scan_en`` opens
+every clock gate of the block. Shift at up to 100 MHz, with 5 ns budgets on
+every scan port. The chains are of equal length within one flop (about 319
+flops each, estimate) and are stitched after placement, so their order comes
+with the scan-inserted netlist. The kit's scan flop has only an inverting
+output, so a chain may invert from input to output. Take the parity of each
+chain from that netlist.
+
+Shifting leaves every flop, including the reset register, with pattern data.
+Apply a functional reset after scan test and before functional use.
+
+Hand-off views
+==============
+
+The views below are produced by the Makefile's hand-off targets. These targets
+come with the routed design and are not in the repository yet. Each view is
+delivered for the frozen design ``rename`` and for the ECO'd design
+``rename_eco``.
+
+=================  ==========================================================
+View               Contents
+=================  ==========================================================
+GDS                the layout
+LEF                the abstract, with the L outline, pins and obstructions
+Liberty            a timing model for each sign-off corner (slow and fast)
+Netlist            the scan-inserted gate-level Verilog
+SPEF               the extracted parasitics
+SDC                the constraints of the ``func`` and ``shift`` modes
+Pin order          the pins of each edge in order, with their layers
+=================  ==========================================================
+
+Power
+=====
+
+The block has one supply pair. The chip feeds each rail from bumps 50 um apart
+over the block, and the block's grid takes them on its M9 straps. The static IR
+drop limit is 3% per rail, 18.9 mV at 0.63 V, measured from the M9 straps under
+the bumps to the cells. The drop in the chip's own grid and package up to those
+bumps is outside this limit and must be budgeted at chip level, because the two
+add.
+
+The macro power used for IR analysis is estimated as follows.
+
+==================  =====  ===================  ============
+Macro               Count  Power each (mW)      Total (mW)
+==================  =====  ===================  ============
+fakeram7_64x256     2      2.0 (estimate)       4.0
+fakeregfile_64x64   4      1.0 (estimate)       4.0
+fakeregfile_32x46   15     0.6 (estimate)       9.0
+All macros          21                          17.0
+==================  =====  ===================  ============
+
+The first estimate of the drop is about 18 mV in the map region (estimate),
+close to the limit, so the grid is sized from the IR analysis of the placed
+design.

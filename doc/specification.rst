@@ -1,0 +1,677 @@
+==========================================
+Seacoast-REN register rename specification
+==========================================
+
+Design
+======
+
+Seacoast-REN is the register rename stage of the server core. The chip has 64
+cores, and each holds one. It takes groups of up to ten decoded uops from decode,
+maps their architectural register specifiers to physical tags, and hands each
+renamed group to dispatch. It sustains one group of ten uops per cycle while
+free tags are available. It also keeps the checkpoints and the rename log that
+the core needs to recover from a mispredicted branch and to free old tags at
+retire.
+
+The organisation is the canonical one of a rename stage, with a map table,
+checkpointed shadow maps, a free list and an active list (FabScalar, section 3
+and its Table 1, which describes it at four lanes). Seacoast-REN scales it to
+ten lanes and splits the work over two stages so that it closes at 800 MHz.
+
+The architectural state is 64 registers, 32 integer and 32 floating point. Each
+class has its own physical register file of 256 entries, so a tag is 8 bits wide
+and names an entry in the file of its class. The map table is in flops. The uop
+queue, the free lists, the checkpoints and the rename log use 21 SRAM macros. The
+block is flat, runs on the single clock ``core_clk`` at 800 MHz (1.25 ns) at the
+SS corner (0.63 V, 100 C) and has an L-shaped outline whose northeast notch
+holds the branch-resolution unit.
+
+Decode sits to the north, dispatch to the south, the reorder buffer (which
+reports retired groups) to the east, and the branch-resolution unit (which
+reports flushes) in the notch. Ports, bit layouts, handshakes and registers are
+specified in ``doc/interface.rst``. What the chip must provide is in
+``doc/integration.rst``.
+
+Groups and program order
+------------------------
+
+A group has ten lanes. Lane 0 is the oldest uop. A lane takes part only when its
+lane valid bit is set, and a group with no valid lane is accepted from decode
+and dropped without a number. A lane has a destination when its lane valid and
+destination valid bits are both set.
+
+Renaming follows program order. A source of lane *i* gets the new tag of the
+youngest older lane of the same group whose destination has the same class and
+index. Without such a lane it gets the mapping left by older groups. The old tag
+of lane *i* is the mapping just before lane *i*, so it includes the older lanes
+of its group. Sources and old tags are looked up whatever the source valid bit
+says. A valid lane without a destination gets a new tag field of zero. A lane
+whose lane valid bit is low takes no tag and writes nothing.
+
+Pipeline
+========
+
+Edges are counted from E0, the edge at which decode hands over a group. With the
+queue empty and no stall a group moves as follows.
+
+=====  ==================================================================
+Edge   Action
+=====  ==================================================================
+E0     The decode input register takes the group
+E1     The group is written to the uop queue, one macro per lane
+E2     The queue slot is read (the first edge after its write)
+E3     The rename input register R0 takes the read data and the prefix
+       counts
+E4     End of stage 1. S1 takes the group, the first half writes the
+       map, and a branch group writes its checkpoint
+E5     End of stage 2. DO takes the group and the second half writes the
+       map
+E6     Dispatch takes the group, and the rename log is written from DO
+=====  ==================================================================
+
+Decode-to-dispatch latency is therefore 6 cycles.
+
+Stage 1
+-------
+
+In stage 1 every lane reads the map for source 1, source 2 and the old tag of its
+destination, which makes 30 read ports. Each port is a 32-to-1 multiplexer within
+the class followed by the class select. During stage 1 the map flops hold every
+older group except the second half of the group in stage 2, whose writes enter
+the map at the same edge as this group's first half.
+
+Each read is therefore corrected against the second-half destinations held in S1
+(the cross-stage bypass). The youngest matching lane of S1 supplies its new tag.
+This compare and select stays within the cycle, so the mappings of a group reach
+the next group's lookups without a bubble.
+
+The first ``FIRST_HALF_LANES`` lanes (H below) then resolve the dependencies
+among themselves. A source or old tag of lane *i* < H that matches the
+destination of an older first-half lane takes that lane's new tag. These
+lanes write the map at E4.
+
+Tag selection
+-------------
+
+Tags for all ten lanes are selected in stage 1. The tag of lane *i* of class *c*
+is the window entry of that class at position (head + offset\ :sub:`i`) mod 32.
+The offset is the number of lanes before *i* with a destination of class *c*.
+These prefix counts, and the pop count of each class, are computed from the
+queue read data in the cycle between E2 and E3 and held in R0. The tag path in
+stage 1 therefore starts from flops (the R0 offsets and the registered head) and
+is a 5-bit add and a 32-to-1 select. The second half's tags travel in S1.
+
+Stage 2
+-------
+
+In stage 2 the lanes from H to 9 correct their stage-1 reads against the
+group's first-half destinations and against older lanes of their own half, take
+the tags selected in stage 1, and write the map at E5.
+
+At one edge the map can take the first half of the younger group (entering S1)
+and the second half of the older group (entering DO). On the same register the
+younger group wins. Within a half the higher lane wins.
+
+H is the parameter ``FIRST_HALF_LANES``. Five lanes are planned and four to six
+are allowed. It is chosen after the first synthesis to balance the two stages
+and does not change throughput or latency.
+
+Advance
+-------
+
+The rename pipeline advances as a whole. R0's group leaves stage 1 (a pop) when
+all of the following hold:
+
+* S1 is empty or advances at the same edge (S1 advances when DO is empty or
+  dispatch takes DO's group)
+* the registered window count of each class covers the group's destinations of
+  that class
+* fewer than 31 groups are in flight (registered count)
+* the flush register is low and recovery does not hold R0
+* the block is not in reset
+
+R0 takes the next group from the queue when R0 is empty or pops. A group is
+numbered when it leaves R0. Every stall condition comes from registered state,
+and every pipeline register bank sits behind a clock gate.
+
+Memories
+========
+
+The block uses 21 macros of the ASAP7 kit. Each is reached through a wrapper in
+``rtl/`` (``rename_regfile_32x46``, ``rename_regfile_64x64``,
+``rename_ram_64x256``). Behavioural models for simulation are in ``sim/``. Their
+read data appears after the read edge and holds while the read enable is low. A
+read and a write of one word at one edge read the old word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 7 33 22
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - Uop queue
+     - fakeregfile_32x46 (1R1W)
+     - 10
+     - one lane's 46-bit uop
+     - queue slot (5 bits)
+   * - Rename log
+     - fakeregfile_32x46 (1R1W)
+     - 5
+     - two lanes of 23 bits (macro *k* holds lanes 2\ *k* and 2\ *k*\ +1)
+     - group number [4:0]
+   * - Integer free list
+     - fakeregfile_64x64 (1R1W)
+     - 2
+     - eight 8-bit tags
+     - ring word / 2 (macro 0 even words, macro 1 odd words)
+   * - FP free list
+     - fakeregfile_64x64 (1R1W)
+     - 2
+     - eight 8-bit tags
+     - ring word / 2 (as above)
+   * - Checkpoints
+     - fakeram7_64x256 (1RW)
+     - 2
+     - a whole map of one class (macro 0 integer, macro 1 FP)
+     - group number [5:0]
+
+The lane valid bits of the queue and the per-slot state of the log are flops.
+The map is 64 entries of 8 bits in flops, with one clock gate per entry.
+
+Free lists
+==========
+
+Each class has its own free list, and the two are identical.
+
+Ring
+----
+
+The free list is a ring of 128 words of eight tags (1,024 slots). Slot *s* is in
+word *s*/8 at bits [8(*s* mod 8)+7 : 8(*s* mod 8)]. Even words are in macro 0 and
+odd words in macro 1, each at address word/2. Head and tail are 10-bit slot
+counters that wrap at 1,024. Tags are popped at the head in ring order. The tail
+is always word aligned, and freed tags are written at the tail in whole words.
+
+Window
+------
+
+A window of 32 tag flops sits in front of the ring. It is aligned to the ring,
+so ring slot *s* is held at window position *s* mod 32 and the window holds up to
+four ring words. The registered window count is the number of tags held at and
+after the head. A group pops only when this count covers its destinations of the
+class, so a tag counts only once it is in the window.
+
+Each edge can issue a refill read of up to two consecutive ring words, one from
+each macro. The read may be issued at the same edge as the pop that frees the
+window slot, because the read decision uses this cycle's pop count, which comes
+from R0. The data lands in the window at the next edge. A ring word is never read
+at the edge that writes it.
+
+Staging
+-------
+
+Old tags freed at retire gather in a staging register of their class, in
+arrival order (retire order of groups, then lane order). The staging register
+writes them at the tail as whole words, up to two words per edge, one in each
+macro. Fewer than eight tags cannot form a word, so at most seven tags wait in
+staging once no more arrive.
+
+Fill after reset
+----------------
+
+Reset clears head, tail, window and staging but not the macros. After reset
+the block writes ring words 0 to 27 of each class, two per edge. Word *w* holds
+tags 32 + 8\ *w* to 39 + 8\ *w* in slot order, so the ring holds tags 32 to 255 in
+order, with the head at 0 and the tail at 224. The window refills from the ring
+words as soon as they are written. ``decode_ready`` and ``reg_ack`` stay low
+until the fill ends (see Reset).
+
+Checkpoints
+===========
+
+When a group with at least one valid lane whose branch bit is set leaves R0 (at
+E4), the map flops as they stand during its stage 1 are written to both
+checkpoint macros at the group's number. The snapshot is the map before the
+group. It lacks the second half of the previous group g-1 when g-1 is in S1,
+because those writes enter the map at the same edge. Recovery replays them (see
+Flush recovery).
+
+The group number is 6 bits. It is 0 for the first group after reset, counts up
+by one per group that leaves R0, and continues at g+1 after a flush of group g.
+It travels with the group through S1 and DO. It is the dispatch side's own
+numbering and the checkpoint index that ``flush_checkpoint`` carries.
+
+Rename log and retire
+=====================
+
+At the dispatch edge each group writes its log word, at address group[4:0],
+from DO. Macro *k* holds lane 2\ *k* in bits [22:0] and lane 2\ *k*\ +1 in bits
+[45:23]. Each lane's 23 bits are laid out as follows.
+
+=======  =======================================================
+Bits     Field
+=======  =======================================================
+[4:0]    destination index
+[5]      destination class (1 = FP)
+[6]      destination present (lane valid and destination valid)
+[14:7]   new tag
+[22:15]  old tag
+=======  =======================================================
+
+Each of the 32 slots also has flops for the last surviving lane (the group's
+highest valid lane at dispatch, lowered to *l* by a flush at lane *l*), the head
+of each free list at the group's start, and a flag that S1 held the previous
+group when this group left R0. The heads and the flag are recorded at the edge
+at which the group leaves R0.
+
+A group is in flight from the edge it leaves R0 until retire reads its log word.
+R0 advances only while fewer than 31 groups are in flight.
+
+The reorder buffer reports retired groups with ``retire_count`` (0 to 3 per
+cycle), which adds to a pending count. One group per cycle, oldest first, reads
+its log word when the log read port is free, and leaves flight at that edge.
+Flush recovery has priority and holds the port at F1 to F3. At the next edge the old tags of the
+group's surviving lanes that have a destination go to the staging register of
+their class, in lane order.
+
+Flush recovery
+==============
+
+A flush names group g and lane l. Lanes after l of group g and every younger
+group are discarded. Groups that decode handed over at F0 or earlier and that
+were not dispatched are discarded too. The first group that decode presents after
+F0 is on the correct path, and it is numbered g+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Action
+   * - F0
+     - The flush is sampled into the flush register, which is high for one
+       cycle. ``dispatch_valid`` is low in that cycle.
+   * - F1
+     - The decode input register, the queue, R0, S1 and DO are emptied. A group
+       presented in the cycle after F0 may be taken by decode at F1. Checkpoint
+       g and log word g-1 are read, the windows are emptied and free-list reads
+       stop.
+   * - F2
+     - The map takes the checkpoint. If the flag of g says that S1 held g-1, the
+       surviving second-half lanes of g-1 (H up to its last surviving lane) are
+       replayed over it. Log word g is read, and the last surviving lane of g is
+       set to l.
+   * - F3
+     - The map takes the lanes of g from 0 to min(l, H-1) that have a
+       destination. Each free-list head returns to the head saved for g plus the
+       tags of that class taken by lanes 0 to l of g. The first refill read is
+       issued.
+   * - F4
+     - The map takes the lanes of g from H to l. The second refill read is
+       issued. The next group is in R0 if decode handed it over at F1.
+   * - F5
+     - Each window holds at least ten tags.
+   * - F6
+     - The next group leaves stage 1 at the latest.
+   * - F8
+     - Dispatch takes it at the latest.
+
+The lanes of g are replayed in two steps because the write ports give the
+higher lane priority only within a half. A replay that is already in the
+snapshot writes the same value again, which is harmless. The replays go through
+the map write ports of the replayed lanes, and a replay wins over the checkpoint
+on the same entry. R0's group cannot leave stage 1 at F1 to F4.
+
+F6 and F8 are the latest edges. When decode presented the next group in the
+cycle after F0 and the refill read at F3 already gives its destinations, the
+group leaves stage 1 at F5 and dispatch takes it at F7. Both assume that each
+ring holds at least ten tags beyond the restored head, otherwise the group waits
+for retired tags as in normal operation.
+
+Group g keeps its surviving-lane count, so its retire frees only the old tags of
+lanes 0 to l. After the flush the in-flight count covers groups up to g.
+Retired groups reported in the cycle of a flush are counted as usual, because
+they are older than g.
+
+Flush during recovery
+---------------------
+
+A flush may arrive in any cycle, including during a recovery. A new flush
+cancels every remaining step of the recovery in progress and starts again from
+its own F1. Two flushes on consecutive edges are legal. A flush sampled at F1 to
+F8 of an earlier one can only name a group that was dispatched before, so its
+group is older than g or is g itself with a lane no higher than l. The block
+ends in the state that the last flush alone would give, and its latency is
+counted from that flush's F0.
+
+Dispatch and credits
+====================
+
+Dispatch has no ready. It takes DO's group at every edge where
+``dispatch_valid`` is high, and ``dispatch_valid`` is DO valid AND a nonzero
+credit count AND NOT the flush register AND NOT the internal reset. The credit
+spend and the log write use the same condition. The block holds 8 credits after
+reset, spends one per dispatched group and gains one for each cycle with
+``dispatch_credit`` high. DO holds its group while the count is zero. The count
+saturates at 8. Exact timing is in ``doc/interface.rst``.
+
+Register port
+=============
+
+The register port is a request and acknowledge port on ``core_clk`` with an
+8-bit word address and 32-bit data. It reads the map entries (four tags per
+word), the head, tail and counts of each free list, the queue, in-flight,
+pending-retire and credit counts, and seven 32-bit event counters, which a write
+clears. ``reg_ack`` rises one edge after a request is first sampled. The
+handshake, the register map and the outcome where a register access meets a
+rename write are in ``doc/interface.rst``.
+
+Clocking, reset and test
+========================
+
+Clock
+-----
+
+``core_clk`` is the only clock. The ``func`` mode runs it at 1.25 ns and the
+``shift`` mode (scan shift) at 10 ns on the same pin. The two SDC files differ
+only in the period and the case analysis on ``scan_en``. Setup uncertainty is
+40 ps and hold uncertainty 10 ps in both modes. Every register bank of more than
+a few flops is clocked through ``rename_clock_gate``.
+
+Reset
+-----
+
+``core_rst`` is synchronous and active high. It is registered once into
+``reset_q``, which is the reset of every flop with a reset value. The block
+therefore enters reset one edge after ``core_rst`` is sampled. If edge R is the
+first to sample ``core_rst`` high, the logic is reset at R+1 and every later edge
+while ``reset_q`` is high.
+
+``decode_ready``, ``reg_ack`` and ``dispatch_valid`` are each ANDed with NOT
+``reset_q``, so no port transfer happens at R+1 or later. A transfer at R itself
+uses outputs that were loaded before reset was seen. It is taken and discarded
+with the rest of the work in flight. Values of ``dispatch_credit``,
+``retire_count`` and ``flush_valid`` in a cycle in which ``core_rst`` is high are
+ignored, because they reach the logic together with ``reset_q``. A register
+request is not sampled until the ring fill has ended. Every clock gate whose
+bank has a reset value has ``reset_q`` ORed into its enable, so that the reset
+reaches flops that no write would open.
+
+Reset clears control state only. Macro contents are treated as empty. If X is
+the first edge that samples ``core_rst`` low, the ring fill writes at X+1 to
+X+14, ``decode_ready`` is first high in the cycle after X+15, and the first
+group can be taken at X+16. Reset values are listed under Tag numbering and
+reset values.
+
+A reset of the block discards every group it holds. The decode, dispatch,
+retire and flush sides must be reset with it (see ``doc/integration.rst``).
+
+Test
+----
+
+The design is full scan with 16 chains of equal length, within one flop. Chains
+are stitched by placement after global placement, so ``scan_in`` is unused and
+``scan_out`` is tied low in the RTL. The kit's scan flop has only a QN output,
+so a chain can invert between its input and output. ``scan_en`` drives the test
+enable of every clock gate, which opens all gates during shift.
+
+Floorplan
+=========
+
+The outline is provisional until RTL freeze, when it is fixed from the measured
+area at 46% utilization.
+
+Outline
+-------
+
+The outline is an L. It is a bounding box of W by H from which the northeast
+notch of 0.4W by 0.4H is removed. The trial box is about 180 um square, which
+gives a west arm 108 um wide and a lower arm 108 um tall. With the origin at the
+southwest corner the trial corners are (0, 0), (180, 0), (180, 108), (108, 108),
+(108, 180) and (0, 180). The die is a rectilinear outline. If a later stage
+cannot handle it, the notch becomes a full placement and routing blockage, and
+the run record says so.
+
+Edges
+-----
+
+==================================  ===============  ====================================
+Edge                                Trial length     Pins
+==================================  ===============  ====================================
+West                                180 um           ``core_clk``, ``core_rst`` at the
+                                                     north end, register port, scan (110)
+North, west arm                     108 um           decode in lane order, lane 0
+                                                     westmost, ``decode_ready`` at the
+                                                     west end (472)
+Notch inner edges                   72 + 72 um       flush, on the west edge of the notch
+                                                     beside the checkpoint stack (11)
+East, lower arm                     108 um           ``retire_count`` (2)
+South                               180 um           dispatch in lane order from west to
+                                                     east, with ``dispatch_valid`` and
+                                                     ``dispatch_credit`` (792)
+==================================  ===============  ====================================
+
+The block has 1,387 signal pins. Pins use M4 on vertical edges and M5 on
+horizontal edges. Each lane's valid bit sits next to the lane's bits.
+
+Placement
+---------
+
+==================================  ==================================================
+Region                              Contents
+==================================  ==================================================
+North band of the west arm          decode input register, ten queue macros in lane
+                                    order as five mirrored pairs
+Middle of the west arm              R0, the map table at the centre, stage 1 and
+                                    stage 2 by lane from west to east
+East side of the west arm           both checkpoint macros stacked against the notch
+                                    corner, pins facing west to the map
+Junction of the arms, south of the  free-list windows, prefix offsets and tag
+checkpoint stack                    selection
+Lower arm, west end                 the four free-list macros, next to the windows
+Lower arm, east part                the five log macros near DO and the east edge,
+                                    retire and staging logic at the east edge
+South band of both arms             DO and the dispatch pins in lane order
+West edge                           register port, scan, clock and reset register
+==================================  ==================================================
+
+The kit's macros have every signal pin on one long edge. The queue macros stand
+as five pairs, the west macro in MY and the east one in R0, so that their pin
+edges face a common channel of 8 um. Pair *k* holds lanes 2\ *k* and 2\ *k*\ +1.
+Macros use only the orientations R0, MX, MY and R180, which keep their M4 supply
+pins horizontal under the M5 straps. The windows and the tag selection sit at the
+junction so that neither leg of the tag path crosses a whole arm.
+
+Layers and power grid
+---------------------
+
+Signals route on M1 to M7. M8 and M9 carry the power grid. The grid has M1 and
+M2 rails under the standard cells and M8 and M9 straps, joined by via stacks,
+with M5 straps over each macro to reach its M4 supply pins. The chip feeds each
+rail from bumps 50 um apart, and the IR analysis takes its sources on the M9
+straps under those bumps. The estimated drop in the map region is close to the
+limit (see IR drop), so strap pitch and via cuts are set from the IR analysis
+and not from stock values.
+
+Sizes and margins
+=================
+
+Figures marked (estimate) come from the trial numbers of the Seacoast-REN
+architecture plan (section Budgets) or from abstract macro models, and are not
+measured on this design yet. Everything else follows from the design and the
+kit's macro sizes.
+
+Ring against free tags
+----------------------
+
+Each class has 256 tags and 32 registers that always map one, so at most 224
+tags are free. Between the head saved for the oldest group in flight and the
+tail, every slot holds a different tag, either free or taken by a group in
+flight. The tail therefore never runs more than 256 slots ahead of any head that
+a flush can restore, and the 1,024-slot ring has four times that. The size comes
+from the macros (two macros of 64 words of eight tags), not from need.
+
+Window of 32 tags
+-----------------
+
+Let h(k) be the head after edge k. The reads issued at edge k-1 knew the pop of
+that edge, so they cover every word up to floor(h(k-1)/8)+3 that the ring
+holds. They land at edge k, when the head moves by at most ten slots. The count
+registered after k is
+therefore at least 8 floor(h(k-1)/8) + 32 - h(k-1) - 10, which is at least
+32 - 7 - 10 = 15 tags. The pop at edge k+1 needs ten, so ten pops per cycle never
+stall on the window. Ten slots cross at most two word boundaries, so two reads
+per edge keep up.
+
+A window of S tags in whole words gives S - 17, and S - 17 >= 10 needs S >= 27,
+which rounds up to four words. The Seacoast-REN architecture plan (section
+Memories) asks for at least 28 tags. The derivation gives 27, and both round to
+the 32 used here, which is also the size that keeps window positions aligned
+with ring slots.
+
+After a flush the first refill read at F3 fetches the word holding the restored
+head and the next, which gives 16 - o tags for a head at offset o in its word.
+At o = 7 that is only 9, which is why the group waits until the second read
+lands at F5, when the window holds 32 - o >= 25 tags.
+
+Tags held in staging
+--------------------
+
+Whole-word writes leave at most seven tags in staging once no more arrive. At
+least 224 - 7 = 217 tags of each class then reach the ring when no group is in
+flight, more than the ten a group can need, so R0 never waits for a tag that
+only a younger group could free. Retire frees at most ten tags of a class per
+cycle and staging writes up to sixteen, so staging does not grow under full
+load.
+
+In-flight limit
+---------------
+
+The log has 32 words, addressed by group[4:0]. A flush of g replays log word
+g-1, which is overwritten only by group g+31. That group needs g to g+31 in
+flight, 32 groups, while g is still in flight because it may still be flushed. A
+limit of 31 groups in flight keeps word g-1 intact, and it also keeps the log
+words of all groups in flight distinct. Note that 31 groups of ten integer
+destinations would need 310 tags against 224, so integer-heavy code stalls on
+tags before it reaches this limit.
+
+Latency and throughput
+----------------------
+
+Decode to dispatch takes E0 to E6, which is 6 cycles against the specification's
+7. Flush to the first correct-path dispatch takes F0 to F8 at the latest, which
+is 8 cycles against the specification's 9. Both are counted in edges from E0 or
+F0 to the edge at which dispatch takes the group.
+
+Throughput is the number of uops dispatched in the sustained part of a run
+divided by the number of edges from its first dispatch to its last, both
+counted. 100 full groups without a bubble give 10.0, and one bubble gives 9.9.
+
+Queue macro pairs
+-----------------
+
+A fakeregfile_32x46 is 6.08 um by 16.8 um with every pin on a 16.8 um edge. A
+mirrored pair is 6.08 + 8 + 6.08 = 20.16 um wide, so five pairs take 100.8 um,
+about 101 um of the 108 um arm, and 7.2 um remain for the halos between pairs and
+at the arm's ends. Ten single macros, each with 5 um of rows on its pin edge,
+would need 10 x 11.08 = 110.8 um. Turned by R90 they would need 168 um and turn
+their M4 supply pins parallel to the M5 straps.
+
+Pin edge
+--------
+
+The south edge carries 792 pins on 180 um, 0.227 um per pin, or about 4.7 M5
+tracks at 48 nm pitch. The north edge of the west arm is almost as dense, with
+472 pins on 108 um (0.229 um per pin). Both edges scale with the outline at RTL
+freeze.
+
+Trial outline
+-------------
+
+The macros cover 5,580.7 um2 by the kit's abstract sizes: 15 x 102.1 um2
+(32x46), 4 x 234.1 um2 (64x64) and 2 x 1,556.1 um2 (64x256). The cells are
+about 6,500 um2 (estimate). As a check, 5,100 scan flops of 0.365 um2 take
+1,859 um2 and leave 0.12 um2 for each of the other 38,400 cells, about one
+AO22x1. At 46% the L-shaped core needs 12,080.7 / 0.46 = 26,262 um2, and an L
+of area 0.84 W\ :sup:`2` then needs a core box of 176.8 um. The plan's box of
+about 180 um is the die with about 1.6 um of core margin on each side. A core box
+of a full 180 um would sit at 44.4%.
+
+The plan counts about 43,500 cells and 5,100 flops (estimate), and the
+requirements about 50,000 cells. The outline is fixed from the synthesized
+area, not from either figure.
+
+Timing budgets
+--------------
+
+The cycle is 1,250 ps with 40 ps of setup uncertainty, and sign-off applies 5%
+OCV. The stage-1 read path (R0 specifier, map read, cross-stage bypass,
+first-half select, S1) is 550 ps at SS (estimate). With OCV it takes 578 ps and
+leaves 632 ps before setup time and skew. The window update is 400 ps (estimate)
+and leaves 790 ps the same way.
+
+The longest path is the first-half tag into the map. It runs from R0 to the
+offsets and window select at the junction and back to the 64 map entries. With
+the selection in the lower arm, the wires were estimated at 197 um out from
+lane 0 and 120 um back, which is 235 ps at 0.74 ps/um with repeaters. The whole
+path is about 925 ps (estimate), of which about 690 ps is logic. With OCV it is
+971 ps, and 1,250 - 40 - 971 = 239 ps remain for the capture flop's setup and
+for clock skew. If those take about 40 ps together (estimate), about 200 ps is
+left, as the plan states. Placing the selection at the junction shortens both
+wires, so 925 ps is kept as the budget until the placement run reports the
+path.
+
+IR drop
+-------
+
+The specification's limit is 3% per rail, 0.03 x 630 mV = 18.9 mV. The first
+estimate in the map region is about 18 mV (estimate), which leaves 0.9 mV, under
+5% of the limit. The macros draw 2 x 2.0 + 4 x 1.0 + 15 x 0.6 = 17.0 mW
+(estimate), about 27 mA at 0.63 V. The trial L covers about 11 bump sites per
+rail at 50 um pitch.
+
+Hold repair
+-----------
+
+The macros have 1,710 data, address and enable inputs: 58 on each of the 15
+32x46 macros, 78 on each 64x64 and 264 on each 64x256. The plan estimates
+55 ps of hold repair at about 1,700 of them (estimate). The buffers for the queue
+macros must fit in the 8 um pin channels.
+
+Scan chains
+-----------
+
+About 5,100 flops (estimate) in 16 chains give twelve chains of 319 flops and
+four of 318. One load then takes 319 cycles, 3.19 us at 100 MHz.
+
+Tag numbering, reset values and the ECO
+=======================================
+
+Integer and FP tags are numbered separately, 0 to 255 in each class. The class
+bit of a specifier selects the file, so integer tag 5 and FP tag 5 are different
+registers. Dispatched tag fields carry only the 8-bit number.
+
+After reset every map entry r of each class holds tag r, and each free list
+holds tags 32 to 255 in order. The block holds 8 credits, and the queue,
+pipeline, in-flight and pending-retire counts are zero. The first group that
+leaves R0 is numbered 0, so the first integer destination after reset gets tag
+32 and the first FP destination gets FP tag 32.
+
+The ECO changes one rule after closure. A uop whose destination is integer
+register 0 must neither take a tag nor write the map. The change is made once,
+at R0's input, by clearing destination valid for a destination of class 0 and
+index 0. The queue read data is changed before both R0 and the prefix counter,
+so the pop counts, the offsets, both match networks, the map write enables and
+the log word all see no destination, and the dispatched uop shows bit 6 low with
+a new tag field of zero. Integer register 0 then keeps tag 0 from reset on.
+Changing only the pop counts and the write enables would give one tag to two
+lanes and free tag 0 at retire. To leave room for the change, local density
+beside R0's input, the pop counts and the map write enables is kept below the
+block's average.
+
+The ECO is taken on the closed database as the configuration ``rename_eco``.
+The outline, pins and macro placement are kept, at most 2% of the instances may
+be touched, and every target must be met again. The ECO is not built yet.

@@ -1,0 +1,35 @@
+# Seacoast-REN rename block: sign-off configuration
+include = "signoff/rename.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rename.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rename.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement; the RTL declares the ports and ties scan_out low"
