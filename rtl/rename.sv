@@ -123,14 +123,25 @@ module rename #(
   // Register the reset and the port inputs
   always_ff @(posedge core_clk) begin
     reset_q            <= core_rst;
-    flush_valid_q      <= flush_valid;
     flush_checkpoint_q <= flush_checkpoint;
     flush_lane_q       <= flush_lane;
-    retire_count_q     <= retire_count;
-    dispatch_credit_q  <= dispatch_credit;
-    reg_req_q          <= reg_req;
     reg_we_q           <= reg_we;
     reg_addr_q         <= reg_addr;
+  end
+
+  // Drop requests sampled at the edge that ends reset, since reset_q was still high in their cycle
+  always_ff @(posedge core_clk) begin
+    if (reset_q) begin
+      flush_valid_q     <= 1'b0;
+      retire_count_q    <= 2'd0;
+      dispatch_credit_q <= 1'b0;
+      reg_req_q         <= 1'b0;
+    end else begin
+      flush_valid_q     <= flush_valid;
+      retire_count_q    <= retire_count;
+      dispatch_credit_q <= dispatch_credit;
+      reg_req_q         <= reg_req;
+    end
   end
 
   // Ignore port inputs during reset
