@@ -33,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement; the RTL declares the ports and ties scan_out low"
+
+[[fault]]
+patch = "tests/faults/fourstate_no_reset.patch"
+command = "scripts/fourstate.sh"
+says = "fourstate: FAIL register reads after reset"

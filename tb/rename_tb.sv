@@ -1447,6 +1447,28 @@ module rename_tb;
         end
         register_check(8'h23);
       end
+
+      // Resume a stalled pipeline at one group per edge
+      // The stall lengths differ so that the restart falls on both parities of the stall.
+      $display("rename_tb: credit: six credits on consecutive cycles after stalls of different lengths");
+      for (int n = 0; n < 4; n++) begin
+        run_ticks(3 + n);
+        count = dispatched_groups;
+        credit_release = 6;
+        tick();
+        returned = edge_now;
+        while (edge_now < returned + 7) begin
+          tick();
+        end
+        if (dispatched_groups != count + 6 || last_dispatch_edge != returned + 7) begin
+          fail($sformatf("credits returned from edge %0d gave %0d groups by edge %0d, expected one per edge from edge %0d",
+                         returned, dispatched_groups - count, returned + 7, returned + 2));
+        end
+        run_ticks(4);
+        if (dispatched_groups != count + 6) begin
+          fail("more groups dispatched than credits returned");
+        end
+      end
       $display("rename_tb: credit: slow random return");
       credit_mode = RandomDelay;
       credit_delay = 3;
