@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -38,3 +38,17 @@ reason = "scan chains are stitched by placement after global placement; the RTL 
 patch = "tests/faults/fourstate_no_reset.patch"
 command = "scripts/fourstate.sh"
 says = "fourstate: FAIL register reads after reset"
+
+[[fault]]
+name = "queue_macro_turned"
+build = "openroad -exit -no_init tests/faults/turn_queue_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL macros"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "decode_pin_moved"
+build = "openroad -exit -no_init tests/faults/move_decode_pin.tcl"
+command = "make check-floorplan"
+says = "FAIL pin_sides"
+needs = ["build/flow/3_place.odb"]

@@ -1,0 +1,87 @@
+# Seacoast-REN back end
+
+BACKEND_BUILD ?= build/backend
+BACKEND_STAMPS = $(BACKEND_BUILD)/stamps
+
+# The back end reads the flow's global placement and writes only under its own folder, so the
+# placement stages can run again while it works.
+BACKEND_ORFS = $(ORFS) \
+	WORK_HOME=$(CURDIR)/$(BACKEND_BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(BACKEND_BUILD) \
+	LOG_DIR=$(CURDIR)/$(BACKEND_BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/objects \
+	SDC_PATH=$(CURDIR)/flow/constraints/rename.sdc
+
+.PHONY: scan-stitch backend-place cts route-global route finish gds backend
+
+scan-stitch: $(BACKEND_BUILD)/3_place_gp.odb
+backend-place: $(BACKEND_BUILD)/3_place.odb
+cts: $(BACKEND_BUILD)/4_cts.odb
+route-global: $(BACKEND_BUILD)/5_1_grt.odb
+route: $(BACKEND_BUILD)/5_route.odb
+finish: $(BACKEND_BUILD)/6_final.odb
+gds: $(BACKEND_BUILD)/6_final.gds
+backend: gds
+
+# Stage keys
+# The flow's placement key is read, never remade here, because the flow's folder is not written.
+KEY_FILES_stitch = flow/scripts/scan_stitch.tcl $(STAMPS)/place.key
+KEY_FILES_backend_place = flow/scripts/place.tcl flow/constraints/rename.sdc
+KEY_FILES_cts = flow/scripts/cts.tcl flow/constraints/rename.sdc
+KEY_FILES_route_global = flow/scripts/route.tcl
+KEY_FILES_route = flow/scripts/route.tcl
+KEY_FILES_finish = flow/scripts/finish.tcl
+
+$(BACKEND_STAMPS)/backend_place.key: $(BACKEND_STAMPS)/stitch.key
+$(BACKEND_STAMPS)/cts.key: $(BACKEND_STAMPS)/backend_place.key
+$(BACKEND_STAMPS)/route_global.key: $(BACKEND_STAMPS)/cts.key
+$(BACKEND_STAMPS)/route.key: $(BACKEND_STAMPS)/route_global.key
+$(BACKEND_STAMPS)/finish.key: $(BACKEND_STAMPS)/route.key
+
+$(BACKEND_STAMPS)/%.key: FORCE
+	@mkdir -p $(BACKEND_STAMPS)
+	@(sha256sum $(KEY_FILES_$*) && echo '$(KEY_SETTINGS_$*)' && cat $(filter %.key,$^) /dev/null) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+
+# Scan chains on a copy of the global placement
+$(BACKEND_BUILD)/3_place_gp.odb: $(BACKEND_STAMPS)/stitch.key | $(FLOW_BUILD)/3_place_gp.odb
+	@mkdir -p $(BACKEND_BUILD)
+	cp $(FLOW_BUILD)/3_place_gp.odb $(BACKEND_BUILD)/3_place_gp_unstitched.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_stitch.tcl RUN_LOG_NAME_STEM=3_scan_stitch
+
+# Detailed placement, by the flow's own placement script
+$(BACKEND_BUILD)/3_place.odb: $(BACKEND_STAMPS)/backend_place.key | $(BACKEND_BUILD)/3_place_gp.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place.tcl RUN_LOG_NAME_STEM=3_place PLACE_STEP=detailed
+
+# Clock tree and repair at both corners
+$(BACKEND_BUILD)/4_cts.odb: $(BACKEND_STAMPS)/cts.key | $(BACKEND_BUILD)/3_place.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_cts
+
+# Routing
+# The global step stops at 5_1_grt.odb, so that overflow and slack can be judged before the
+# detailed router is started.
+$(BACKEND_BUILD)/5_1_grt.odb: $(BACKEND_STAMPS)/route_global.key | $(BACKEND_BUILD)/4_cts.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl RUN_LOG_NAME_STEM=5_1_grt ROUTE_STEP=global
+
+$(BACKEND_BUILD)/5_route.odb: $(BACKEND_STAMPS)/route.key | $(BACKEND_BUILD)/5_1_grt.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl RUN_LOG_NAME_STEM=5_route ROUTE_STEP=detailed
+
+# Final database, netlist and parasitics
+$(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_route.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=6_final
+
+# GDS
+# The flow's merge step streams 6_final.def from the results folder and finds its LEFs through the
+# .lyt that it writes into the objects folder, so both are made under the back end's own folder.
+$(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/6_final.odb
+	$(BACKEND_ORFS) $(CURDIR)/$(BACKEND_BUILD)/6_1_merged.gds
+	cp $(BACKEND_BUILD)/6_1_merged.gds $@
+
+# Reports
+clock-report:
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+		CLOCK_REPORT_DB=$(or $(CLOCK_REPORT_DB),$(CURDIR)/$(BACKEND_BUILD)/6_final.odb)
+
+scan-shift: $(BACKEND_BUILD)/6_final.odb
+	bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/3_scan_chains.rpt

@@ -1,0 +1,41 @@
+# Seacoast-REN flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME = rename
+export DESIGN_NICKNAME = rename
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/rename.sdc
+export SIGNOFF_MODE = func
+
+# Macros
+MACROS = fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corner
+# LVT comes first because it gives the flops, the tie cells and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Synthesis
+# The stock adder map and the ABC pass inside synth give slow logic at this size, so both are off.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Floorplan and placement
+export PLACE_DENSITY = 0.60
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,107 @@
+# Seacoast-REN routing
+
+# The script runs in two steps. The global step reads 4_cts.odb and writes 5_1_grt.odb, and the
+# detailed step goes on from there to 5_route.odb.
+set step $::env(ROUTE_STEP)
+set_thread_count $::env(NUM_CORES)
+if {$step eq "global"} {
+  read_db $::env(RESULTS_DIR)/4_cts.odb
+} else {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+}
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Read both corners
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# Global step
+if {$step eq "global"} {
+  # Route globally
+  # Signals use M2 to M7 and the clock M4 to M7, each layer derated by a quarter for pin access
+  # and the supply straps.
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners grt_before_repair
+
+  # Repair slew and capacitance
+  repair_design -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+
+  # Repair setup, then hold
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+
+  # Repair antennas
+  # The ASAP7 technology LEF has no antenna rules, so the check is expected to find nothing.
+  utl::teeStringBegin
+  check_antennas -report_file $reports/5_1_grt_antennas.rpt
+  set antenna_messages [utl::teeStringEnd]
+  if {![regexp {Found 0 net violations} $antenna_messages]} {
+    repair_antennas -iterations 3
+    check_antennas -report_file $reports/5_1_grt_antennas_repaired.rpt
+  }
+
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  report_corners grt_final
+  report_clock_skew -setup
+  report_clock_skew -hold
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {capacitance slew fanout} -digits 1 > $reports/5_1_grt_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {capacitance slew fanout} -digits 1 > $reports/5_1_grt_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+  write_guides $::env(RESULTS_DIR)/5_1_grt.guide
+  write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  exit
+}
+
+# Route in detail
+if {![grt::have_routes]} {
+  error "route: 5_1_grt.odb holds no global route"
+}
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_route.odb
