@@ -6,7 +6,7 @@ The plan of Seacoast-REN was reviewed against its requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 Rows 1 to 11 are the faults found then. Rows 12 and 13 were found when the plan
 was reviewed again after it changed. Every fix below is part of
-``doc/specification.rst`` and ``doc/interface.rst``. The covering column names
+the Seacoast-REN register rename specification and the Seacoast-REN interface. The covering column names
 bench runs by their ``test=`` arguments and flow runs by what they check.
 
 .. list-table::
@@ -71,7 +71,7 @@ bench runs by their ``test=`` arguments and flow runs by what they check.
      - The reset is ORed into the enable of every clock gate whose bank has a
        reset value.
      - test=reset (reads the whole map over the register port after reset), and
-       the four-state reset simulation (not built yet)
+       the four-state reset simulation (``scripts/fourstate.sh``)
    * - 6
      - The in-flight limit did not say which groups it counts. Counting valid
        log slots lets group g+31 leave R0 while g+29 and g+30 are in DO and S1.
@@ -106,8 +106,8 @@ bench runs by their ``test=`` arguments and flow runs by what they check.
      - minor
      - The figure divides the uops by the number of edges from the first
        dispatch to the last, both counted.
-     - test=workload. A run with one forced bubble, which must print 9.9 for
-       100 groups, is not in the run list yet.
+     - test=workload, which also computes the figure for a list of 100 groups
+       with one forced bubble and fails unless it gives 9.9
    * - 10
      - The worst stage-1 path was the tag round trip between the arms. From R0 of
        lane 0 to tag selection in the lower arm is about 197 um, and back to the
@@ -115,7 +115,8 @@ bench runs by their ``test=`` arguments and flow runs by what they check.
      - minor
      - The windows and the tag selection are placed at the junction of the arms,
        and the path is budgeted at about 200 ps of slack (estimate).
-     - Placement run (placed timing at SS with the tag path reported)
+     - Placement run P3 (placed timing at SS, tag path reported with 375 ps of
+       slack)
    * - 11
      - The pin total was miscounted. The port table adds up to 1,387, not 1,388.
      - minor
@@ -141,8 +142,8 @@ bench runs by their ``test=`` arguments and flow runs by what they check.
      - ``core_rst`` is registered once. The registered copy is the internal
        reset and gates ``decode_ready``, ``reg_ack`` and ``dispatch_valid``, so
        the block enters reset one edge after ``core_rst`` is sampled.
-     - ``signoff run --early`` on the placed database (no combinational path
-       from ``core_rst`` to an output), and test=reset
+     - Placement runs P1 and P3 (the ``reg_ack`` path starts at the reset
+       register, with 99.6 ps of slack in P3), and test=reset
 
 Two budgets were close without failing, and they are watched through the layout
 runs. The static IR drop in the map region is estimated at about 18 mV against

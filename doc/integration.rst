@@ -6,8 +6,8 @@ Seacoast-REN is the ten-wide register rename block of the server core, one per
 core. It is a flat hard block with an L-shaped outline. The branch-resolution
 unit of the core is placed in its northeast notch, decode to the north and
 dispatch to the south. The outline and pin positions are provisional until RTL
-freeze. The design is specified in ``doc/specification.rst`` and its ports in
-``doc/interface.rst``.
+freeze. The design is specified in the Seacoast-REN register rename specification and its ports in
+the Seacoast-REN interface.
 
 What you must connect
 =====================
@@ -50,7 +50,7 @@ What you must connect
      - VDD and VSS on the M9 straps
      - bumps over the block
 
-Every input must meet the budget given in ``doc/interface.rst``, section Ports.
+Every input must meet the budget given in the Seacoast-REN interface, section Ports.
 The budgets assume a BUFx2_ASAP7_75t_L driving each input and 10 fF on each
 output. No output depends combinationally on an input, so you can close the
 paths on each side of the boundary separately.
@@ -119,7 +119,7 @@ number and the lane of the mispredicted branch. A flush is legal only for a
 group that holds a branch, that dispatch took before the edge that samples the
 flush, and that has been neither retired nor discarded. The lane must be a valid
 lane of the group, and no higher than its surviving lanes if an earlier flush
-cut it. The exact rules are in ``doc/interface.rst``, section Flush.
+cut it. The exact rules are in the Seacoast-REN interface, section Flush.
 
 Flushes may come in any cycle, also back to back and during a recovery. A later
 flush restarts the recovery. Decode must present the correct path from the

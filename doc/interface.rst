@@ -8,7 +8,7 @@ before any logic, so a value driven in the cycle before edge *e* is seen by the
 logic in the cycle after *e*. In this document "sampled at *e*" means that
 register stage. Lane *i* of a packed bus of lane width W occupies bits
 [W*i+W-1 : W*i]. The design behind these ports is described in
-``doc/specification.rst``.
+the Seacoast-REN register rename specification.
 
 Ports
 =====
@@ -214,7 +214,7 @@ A lane has a destination when its lane valid bit and destination valid bit are
 both set. Source and old tags are looked up whatever the valid bits of the
 specifiers say, so compare them only where the valid bit is set. The 78 bits of
 a lane whose lane valid bit is low are unspecified. The renaming rules are in
-``doc/specification.rst``, section Groups and program order. After the ECO,
+the Seacoast-REN register rename specification, section Groups and program order. After the ECO,
 bit 6 of a lane whose destination is integer register 0 is low and its new tag
 field is zero.
 
@@ -298,7 +298,7 @@ after F0, so nothing is taken at F1. Decode may hand over the first
 correct-path group from F1 on. With that group waiting at decode, dispatch takes
 it at F8 at the latest, and at F7 when decode handed it over at F1 and the tags
 read at F3 already cover its destinations. It is numbered g+1. The full
-sequence is in ``doc/specification.rst``, section Flush recovery.
+sequence is in the Seacoast-REN register rename specification, section Flush recovery.
 
 Register port
 -------------

@@ -29,8 +29,8 @@ holds the branch-resolution unit.
 Decode sits to the north, dispatch to the south, the reorder buffer (which
 reports retired groups) to the east, and the branch-resolution unit (which
 reports flushes) in the notch. Ports, bit layouts, handshakes and registers are
-specified in ``doc/interface.rst``. What the chip must provide is in
-``doc/integration.rst``.
+specified in the Seacoast-REN interface. What the chip must provide is in
+the Seacoast-REN integration notes.
 
 Groups and program order
 ------------------------
@@ -356,7 +356,7 @@ credit count AND NOT the flush register AND NOT the internal reset. The credit
 spend and the log write use the same condition. The block holds 8 credits after
 reset, spends one per dispatched group and gains one for each cycle with
 ``dispatch_credit`` high. DO holds its group while the count is zero. The count
-saturates at 8. Exact timing is in ``doc/interface.rst``.
+saturates at 8. Exact timing is in the Seacoast-REN interface.
 
 Register port
 =============
@@ -367,7 +367,7 @@ word), the head, tail and counts of each free list, the queue, in-flight,
 pending-retire and credit counts, and seven 32-bit event counters, which a write
 clears. ``reg_ack`` rises one edge after a request is first sampled. The
 handshake, the register map and the outcome where a register access meets a
-rename write are in ``doc/interface.rst``.
+rename write are in the Seacoast-REN interface.
 
 Clocking, reset and test
 ========================
@@ -407,7 +407,7 @@ group can be taken at X+16. Reset values are listed under Tag numbering and
 reset values.
 
 A reset of the block discards every group it holds. The decode, dispatch,
-retire and flush sides must be reset with it (see ``doc/integration.rst``).
+retire and flush sides must be reset with it (see the Seacoast-REN integration notes).
 
 Test
 ----

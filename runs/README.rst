@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is setup slack at the SS
+corner with 5% OCV, 10% on the macros, 40 ps of uncertainty and ideal clocks, unless the
+row says otherwise. Hold, DRC and IR are not judged before the clock tree and routing, so
+those columns read "not run". The records below the table give the cause and the fix.
+
+===  ===========  =========  ====================  =======  ============  =======  ========  ========  ========  ===============
+Run  RTL          Stage      Setup WNS / TNS (ps)  Hold     Overflow      DRC      Area um2  Cells     Util (L)  Record
+===  ===========  =========  ====================  =======  ============  =======  ========  ========  ========  ===============
+S1   71dfce0      synthesis  not timed             not run  not run       not run  11,884    53,312    not run   trial_placement
+P1   71dfce0      placement  +65.8 / 0             not run  not run       not run  not kept  not kept  not kept  trial_placement
+P2   e064b98      placement  -819 / -1,426,571     not run  not run       not run  not kept  not kept  not kept  trial_placement
+S2   e064b98      synthesis  not timed             not run  not run       not run  11,912    53,685    not run   half_lanes
+S3   e064b98 H=4  synthesis  not timed             not run  not run       not run  11,973    54,161    not run   half_lanes
+S4   e064b98 H=6  synthesis  not timed             not run  not run       not run  11,913    53,729    not run   half_lanes
+P3   e064b98      placement  +85.1 / 0             not run  0 (trial GR)  not run  12,929    54,530    46.8%     trial_placement
+===  ===========  =========  ====================  =======  ============  =======  ========  ========  ========  ===============
+
+Area is the synthesized area with macros for S rows, and cells, taps and macros over the
+L-shaped core for P3. Cells count standard cells and macros; P3's count excludes the 2,785 taps.
+Overflow for P3 is that of a global route that is run for the congestion report and not kept.
+S3 and S4 differ from S2 only in FIRST_HALF_LANES (4 and 6).
