@@ -278,8 +278,79 @@ if {$stitched == 0} {
 } elseif {$stitched < [llength $scan_flops]} {
   result FAIL scan_chains "$stitched of [llength $scan_flops] SI pins connected"
 } else {
-  result SKIP scan_chains "all SI pins connected; chain order is checked by the shift simulation"
+  # Follow each chain from its scan_in port through QN to SI, across buffers and inverters
+  # A QN net also feeds functional logic, so only SI pins and scan_out ports count as chain sinks.
+  proc chain_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend sinks [list port [$bterm getName]] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend sinks [list flop $inst]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+          }
+        }
+      }
+    }
+    return $sinks
+  }
+  set lengths {}
+  set visited 0
+  set broken {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend broken "scan_in\[$chain\] is missing"
+      continue
+    }
+    set sinks [chain_sinks [$port getNet]]
+    set length 0
+    while {[llength $sinks] == 1 && [lindex $sinks 0 0] eq "flop" && $length <= [llength $scan_flops]} {
+      incr length
+      set sinks [chain_sinks [[[lindex $sinks 0 1] findITerm QN] getNet]]
+    }
+    if {[llength $sinks] != 1 || [lindex $sinks 0 1] ne "scan_out\[$chain\]"} {
+      lappend broken "chain $chain ends after $length flops at [join $sinks]"
+    }
+    lappend lengths $length
+    incr visited $length
+  }
+  set shortest [tcl::mathfunc::min {*}[concat $lengths 0]]
+  set longest [tcl::mathfunc::max {*}[concat $lengths 0]]
+  if {[llength $lengths] == 16} { set shortest [tcl::mathfunc::min {*}$lengths] }
+  if {$visited != [llength $scan_flops]} {
+    lappend broken "chains hold $visited of [llength $scan_flops] scan flops"
+  }
+  if {$longest - $shortest > 1} {
+    lappend broken "lengths from $shortest to $longest"
+  }
+  result [expr {[llength $broken] ? "FAIL" : "PASS"}] scan_chains \
+    [expr {[llength $broken] ? [join [lrange $broken 0 3] "; "] : "16 chains of $shortest to $longest flops from scan_in to scan_out"}]
 }
+
+# SLVT share of the placed cells, at most 32%
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} continue
+  if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+result [expr {$share <= 32.0 && $cells ? "PASS" : "FAIL"}] slvt_share \
+  [format "%.1f%% (%d of %d cells)" $share $slvt $cells]
 
 # Routing layers
 # The flow's settings route signals and clocks on M1 to M7, and M8 and M9 carry only the grid.
