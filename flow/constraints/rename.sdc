@@ -30,7 +30,11 @@ if {$constraint_mode eq "func"} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# The hand-off timing views are written without the driving cell, because write_timing_model
+# would count its delay into every arc and hide hold at the chip level.
+if {![info exists ::env(RENAME_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

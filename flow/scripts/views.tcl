@@ -1,0 +1,52 @@
+# Hand-off views
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(VIEWS_DB)
+set out $::env(VIEWS_DIR)
+set block [ord::get_db_block]
+file mkdir $out
+
+if {$::env(VIEWS_STEP) eq "timing"} {
+  # Time one corner in this session, since a second corner loaded would lend it its delays
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  set ::env(RENAME_VIEWS) 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $::env(VIEWS_SPEF)
+  write_timing_model -library_name rename_$::env(VIEWS_CORNER) $out/rename_$::env(VIEWS_CORNER).lib
+  puts "views: wrote rename_$::env(VIEWS_CORNER).lib"
+} else {
+  # Write the abstract, the netlist and the pin order
+  write_abstract_lef -bloat_occupied_layers $out/rename.lef
+  write_verilog $out/rename.v
+  set pins {}
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+      if {$x <= [$die xMin] + 1000} {
+        set edge west
+      } elseif {$y <= [$die yMin] + 1000} {
+        set edge south
+      } elseif {$x >= [$die xMax] - 1000} {
+        set edge east
+      } elseif {$y >= [$die yMax] - 1000} {
+        set edge north
+      } else {
+        set edge notch
+      }
+      lappend pins [list $edge [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $layer [$bterm getName]]
+    }
+  }
+  set order [open $out/rename.pins w]
+  puts $order [format "%-6s %10s %10s %-5s %s" edge x_um y_um layer pin]
+  foreach pin [lsort -index 0 [lsort -index 1 -real [lsort -index 2 -real $pins]]] {
+    puts $order [format "%-6s %10.3f %10.3f %-5s %s" {*}$pin]
+  }
+  close $order
+  puts "views: wrote rename.lef, rename.v and rename.pins with [llength $pins] pins"
+}
