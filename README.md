@@ -55,7 +55,8 @@ What `make ci` checks and what it does not:
   unknown after reset. A recorded fault (reset removed from the map's clock-gate enables) makes it
   fail.
 
-CI takes about 45 minutes, over the 20-minute aim, because placement is run through detailed
+A clean clone passed `.ci/run` in 36 minutes with 6 threads (flow 29, function checks 5, early run 2,
+four-state run under 1). That is over the 20-minute aim, because the flow runs through detailed
 placement so that the keep-out check is made on a legal placement.
 
 Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
