@@ -88,6 +88,9 @@ CHECK_DB ?= $(CURDIR)/$(FLOW_BUILD)/3_place.odb
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CHECK_DB)
 
+# Back end after placement
+include flow/backend.mk
+
 # Continuous integration
 ci:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci.sh

@@ -10,10 +10,9 @@ BACKEND_ORFS = $(ORFS) \
 	RESULTS_DIR=$(CURDIR)/$(BACKEND_BUILD) \
 	LOG_DIR=$(CURDIR)/$(BACKEND_BUILD)/logs \
 	REPORTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/reports \
-	OBJECTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/objects \
-	SDC_PATH=$(CURDIR)/flow/constraints/rename.sdc
+	OBJECTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/objects
 
-.PHONY: scan-stitch backend-place cts route-global route finish gds backend
+.PHONY: scan-stitch backend-place cts route-global route finish gds backend clock-report scan-shift
 
 scan-stitch: $(BACKEND_BUILD)/3_place_gp.odb
 backend-place: $(BACKEND_BUILD)/3_place.odb
@@ -72,16 +71,22 @@ $(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=6_final
 
 # GDS
-# The flow's merge step streams 6_final.def from the results folder and finds its LEFs through the
-# .lyt that it writes into the objects folder, so both are made under the back end's own folder.
+# KLayout finds the LEFs through the .lyt, whose paths count from the DEF's folder. The .lyt and
+# the DEF are therefore both made under the back end's folder, by the flow's own GDS target, and
+# the folder is given by its real path, because build/ is a link and a relative path through it
+# would lead elsewhere.
+BACKEND_REAL = $(realpath $(BACKEND_BUILD))
 $(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/6_final.odb
-	$(BACKEND_ORFS) $(CURDIR)/$(BACKEND_BUILD)/6_1_merged.gds
-	cp $(BACKEND_BUILD)/6_1_merged.gds $@
+	$(BACKEND_ORFS) WORK_HOME=$(BACKEND_REAL) RESULTS_DIR=$(BACKEND_REAL) LOG_DIR=$(BACKEND_REAL)/logs \
+		REPORTS_DIR=$(BACKEND_REAL)/reports OBJECTS_DIR=$(BACKEND_REAL)/objects do-gds
 
 # Reports
+CLOCK_REPORT_DB ?= $(CURDIR)/$(BACKEND_BUILD)/6_final.odb
 clock-report:
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-		CLOCK_REPORT_DB=$(or $(CLOCK_REPORT_DB),$(CURDIR)/$(BACKEND_BUILD)/6_final.odb)
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow \
+		CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=slow
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast \
+		CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=fast
 
 scan-shift: $(BACKEND_BUILD)/6_final.odb
-	bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/3_scan_chains.rpt
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/3_scan_chains.rpt

@@ -3,21 +3,23 @@ Runs
 ====
 
 Each row is one run of the flow on the full-size design. Slack is setup slack at the SS
-corner with 5% OCV, 10% on the macros, 40 ps of uncertainty and ideal clocks, unless the
-row says otherwise. Hold, DRC and IR are not judged before the clock tree and routing, so
-those columns read "not run". The records below the table give the cause and the fix.
+corner with 5% OCV, 10% on the macros and 40 ps of uncertainty, with ideal clocks before the
+clock tree and propagated clocks after it. Hold is read after the tree at the corner named.
+DRC and IR are not judged before routing, so those columns read "not run". The records below the table give the cause and the fix.
 
-===  ===========  =========  ====================  =======  ============  =======  ========  ========  ========  ===============
-Run  RTL          Stage      Setup WNS / TNS (ps)  Hold     Overflow      DRC      Area um2  Cells     Util (L)  Record
-===  ===========  =========  ====================  =======  ============  =======  ========  ========  ========  ===============
-S1   71dfce0      synthesis  not timed             not run  not run       not run  11,884    53,312    not run   trial_placement
-P1   71dfce0      placement  +65.8 / 0             not run  not run       not run  not kept  not kept  not kept  trial_placement
-P2   e064b98      placement  -819 / -1,426,571     not run  not run       not run  not kept  not kept  not kept  trial_placement
-S2   e064b98      synthesis  not timed             not run  not run       not run  11,912    53,685    not run   half_lanes
-S3   e064b98 H=4  synthesis  not timed             not run  not run       not run  11,973    54,161    not run   half_lanes
-S4   e064b98 H=6  synthesis  not timed             not run  not run       not run  11,913    53,729    not run   half_lanes
-P3   e064b98      placement  +85.1 / 0             not run  0 (trial GR)  not run  12,929    54,530    46.8%     trial_placement
-===  ===========  =========  ====================  =======  ============  =======  ========  ========  ========  ===============
+======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+Run     RTL          Stage         Setup WNS / TNS (ps)  Hold WNS (ps)  Overflow      DRC      Area um2  Cells         Util (L)  Record
+======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+S1      71dfce0      synthesis     not timed             not run        not run       not run  11,884    53,312        not run   trial_placement
+P1      71dfce0      placement     +65.8 / 0             not run        not run       not run  not kept  not kept      not kept  trial_placement
+P2      e064b98      placement     -819 / -1,426,571     not run        not run       not run  not kept  not kept      not kept  trial_placement
+S2      e064b98      synthesis     not timed             not run        not run       not run  11,912    53,685        not run   half_lanes
+S3      e064b98 H=4  synthesis     not timed             not run        not run       not run  11,973    54,161        not run   half_lanes
+S4      e064b98 H=6  synthesis     not timed             not run        not run       not run  11,913    53,729        not run   half_lanes
+P3      e064b98      placement     +85.1 / 0             not run        0 (trial GR)  not run  12,929    54,530        46.8%     trial_placement
+B1 CTS  e064b98      clock tree    +44.8 / 0             +1.0 fast      not run       not run  not read  64,753        not read  backend_first_pass
+B1 GR   e064b98      global route  +10.1 / 0             0.0 slow       0             not run  not read  about 64,780  not read  backend_first_pass
+======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
 L-shaped core for P3. Cells count standard cells and macros; P3's count excludes the 2,785 taps.

@@ -73,55 +73,89 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
 # The tree is built without non-default rules, because repair_timing can stop on them (ODB-0445).
 # Its trunk gets a wide rule after the repair.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Hang the macros on the register tree
-# Each macro clock pin joins the leaf net of its former clock net whose driver lies nearest to it.
-proc leaf_nets {net} {
-  set leaves {}
-  set feeds_register 0
+# Each macro gets a leaf buffer of its own, driven by the tree net nearest to it among those that
+# feed leaf buffers, so that it is clocked like a cluster of registers. No net takes more than two
+# macro buffers. Joined to existing nets instead, the macros either loaded a leaf until they came
+# 350 ps late or slowed whole subtrees above the registers.
+proc buffer_output {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return NULL }
+  return [[$inst findITerm Y] getNet]
+}
+proc net_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend leaves {*}[leaf_nets [$output getNet]] }
+    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return $loads
+}
+proc leaf_parents {net} {
+  set parents {}
+  set child_leaves 0
+  foreach inst [net_loads $net] {
+    set output [buffer_output $inst]
+    if {$output eq "NULL"} continue
+    set below [net_loads $output]
+    if {[llength [lsearch -all -inline -not [lmap load $below {[$load getMaster] getName}] BUF*]] > 0} {
+      incr child_leaves
     } else {
-      set feeds_register 1
+      lappend parents {*}[leaf_parents $output]
     }
   }
-  if {$feeds_register} { lappend leaves $net }
-  return $leaves
+  if {$child_leaves > 0} { lappend parents $net }
+  return $parents
 }
+set macro_pins {}
 foreach item $macro_clocks {
   lassign $item iterm root_name
-  set root [$block findNet $root_name]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend macro_pins [list [$iterm getInst] $root_name] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set taken {}
+set index 0
+dict for {key iterms} $macro_pins {
+  lassign $key inst root_name
+  set parents [leaf_parents [$block findNet $root_name]]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
   if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set best NULL
   set best_distance 0
-  foreach leaf [leaf_nets $root] {
-    set driver NULL
-    foreach candidate [$leaf getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach net $parents {
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
+    foreach load [net_loads $net] {
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
   if {$best eq "NULL"} {
-    error "cts: no leaf of $root_name for [[$iterm getInst] getName]"
+    error "cts: no register tree net for [$inst getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  dict incr taken [$best getName]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set leaf [odb::dbNet_create $block "clknet_macro_$index"]
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr {max($x - 2000, [[$block getCoreArea] xMin])}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+  puts [format "cts: %s on its own buffer from %s, %.1f um from that net's nearest leaf buffer" \
+    [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
+global_connect
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -189,7 +223,6 @@ global_connect
 set share [report_threshold_share cts_end]
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
-write_sdc $::env(RESULTS_DIR)/4_cts.sdc
 
 # Report the tree and timing
 estimate_parasitics -placement

@@ -39,12 +39,23 @@ proc report_corners {stage} {
   }
 }
 
+# Finish an incremental route
+# The incremental router gives up on a single overfull tile, so it may leave congestion, and the
+# whole design is then routed again from scratch.
+proc end_incremental_route {report} {
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set messages [utl::teeStringEnd]
+  return [regexp {finished with congestion} $messages]
+}
+
 # Global step
 if {$step eq "global"} {
   # Route globally
-  # Signals use M2 to M7 and the clock M4 to M7, each layer derated by a quarter for pin access
-  # and the supply straps.
+  # Signals use M2 to M7 and the clock M4 to M7. The platform derates every layer by a quarter,
+  # which left one overfull tile after the incremental routes, so a fifth is used instead.
   source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
@@ -54,22 +65,30 @@ if {$step eq "global"} {
   repair_design -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+  set congested [end_incremental_route $reports/5_1_grt_congestion_design.rpt]
 
   # Repair setup, then hold
+  # The tree step repaired hold to 15 ps. Here hold is only brought back to zero, because each hold
+  # buffer takes several seconds with these parasitics, and chasing the margin took over ten minutes.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_timing -hold -hold_margin 0 -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+  set congested [end_incremental_route $reports/5_1_grt_congestion_timing.rpt]
+  if {$congested} {
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/5_1_grt_congestion_final.rpt
+  }
 
   # Repair antennas
   # The ASAP7 technology LEF has no antenna rules, so the check is expected to find nothing.
   utl::teeStringBegin
   check_antennas -report_file $reports/5_1_grt_antennas.rpt
   set antenna_messages [utl::teeStringEnd]
-  if {![regexp {Found 0 net violations} $antenna_messages]} {
+  if {![regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets]} {
+    puts "route: WARNING check_antennas gave no violation count, antennas are unchecked"
+  } elseif {$antenna_nets > 0} {
     repair_antennas -iterations 3
     check_antennas -report_file $reports/5_1_grt_antennas_repaired.rpt
   }
@@ -96,11 +115,14 @@ if {$step eq "global"} {
 if {![grt::have_routes]} {
   error "route: 5_1_grt.odb holds no global route"
 }
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/5_route_drc.rpt -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # Fill the rows
-filler_placement $::env(FILL_CELLS)
+# Only plain filler cells are used, because decap cells placed after routing can break the spacing
+# to the wires beside them.
+filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
 

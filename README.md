@@ -15,8 +15,12 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The full-size design is placed (run P3). It is not routed and not signed off: the clock tree,
-scan-chain stitching, routing, extraction, GDS and a complete sign-off run are the next work.
+The full-size design is placed (run P3) and has been taken through scan stitching, the clock
+tree and global routing in a first back-end pass (B1, [runs/backend_first_pass.rst](runs/backend_first_pass.rst)).
+It is not routed in detail and not signed off. The clock tree leaves about 250 ps of skew between
+gated and free branches, which hold repair covered with 9,068 buffers (64,753 cells); balancing the
+tree, detailed routing, extraction, GDS, the hand-off views and a complete sign-off run are the next
+work. The RTL is not frozen yet, so the outline is not fixed.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -64,6 +68,11 @@ counters, so the structure check will flag an unread input. The worst placed pat
 macro 4 through the flush replay into the map entries, with two overloaded gates (slews of 192 and
 203 ps) that repair after the clock tree must fix. The testbench does not run in Icarus 13, which
 crashes on its constructs, so the four-state run has a bench of its own.
+
+Back end (not in CI): `flow/backend.mk` adds `make scan-stitch backend-place cts route-global route
+finish gds` in `build/backend/`, `scripts/scan_shift.sh` flushes a pattern through every chain of a
+netlist (16 of 16 chains passed after stitching in B1), and `scripts/clock_report.tcl` reports clock
+latency and skew.
 
 ## Use
 
