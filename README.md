@@ -59,8 +59,8 @@ What `make ci` checks and what it does not:
   unknown after reset. A recorded fault (reset removed from the map's clock-gate enables) makes it
   fail.
 
-A clean clone passed `.ci/run` in 36 minutes with 6 threads (flow 29, function checks 5, early run 2,
-four-state run under 1). That is over the 20-minute aim, because the flow runs through detailed
+A clean clone of commit 8ee47ea passed `.ci/run` in 30 minutes with 8 threads (flow 23, function
+checks 4.5, early run 2, four-state run under 1). That is over the 20-minute aim, because the flow runs through detailed
 placement so that the keep-out check is made on a legal placement.
 
 Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
