@@ -16,7 +16,10 @@ module rename_freelist_staging (
   // Seven tags can be left over when ten more arrive
   localparam int Entries = 17;
 
-  logic [7:0] entry         [Entries];
+  // The entries are one packed array: as an unpacked one, synthesis read one list's entries as a
+  // memory of 16-bit words and renamed its registers, so that the final netlist could not be
+  // matched to the RTL register by register.
+  logic [Entries-1:0][7:0] entry;
   logic [7:0] entry_next    [Entries];
   logic [7:0] kept_tag      [7];
   logic [3:0] gaps_before   [10];
