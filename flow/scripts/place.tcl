@@ -123,9 +123,10 @@ while {[llength $loads] > 1} {
     set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
     if {[llength $clusters] == 1} { lassign $port_location x y }
-    set name "scan_enable_$level"
+    # Buffers and nets are named apart, because a Verilog reader refuses a cell and a net of one
+    # name in one scope.
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $cluster {lindex $load 0}] \
-      -location [list $x $y] -buffer_name $name -net_name $name]
+      -location [list $x $y] -buffer_name "scan_enable_buf_$level" -net_name "scan_enable_net_$level"]
     lappend next [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
   }
   puts "place: scan enable level $level, [llength $next] buffers"
