@@ -76,84 +76,155 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_bu
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Hang the macros on the register tree
-# Each macro gets a leaf buffer of its own, driven by the tree net nearest to it among those that
-# feed leaf buffers, so that it is clocked like a cluster of registers. No net takes more than two
-# macro buffers. Joined to existing nets instead, the macros either loaded a leaf until they came
-# 350 ps late or slowed whole subtrees above the registers.
-proc buffer_output {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} { return NULL }
-  return [[$inst findITerm Y] getNet]
+# Each macro gets a leaf buffer of its own beside it, driven by the ungated tree net that brings
+# its clock pins nearest the registers' mean arrival. The arrival at a macro is predicted as the
+# net's own, plus about 28 ps for the buffer, plus 0.6 ps for each um of wire from the net's
+# nearest load (M5 estimate); the choice is then corrected twice by each macro's measured error.
+# No net takes more than two macro buffers.
+# Hung on the nets that feed leaf buffers, as in the first pass, the macros took the arrival of
+# the clock gates' inputs (215 to 370 ps at the slow corner, against a register mean of 380), and
+# hold repair filled the gap with 9,068 buffers. Hung on nets at the mean arrival less a buffer
+# but far away, they came 20 to 97 ps late.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc ungated_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { lappend nets {*}[ungated_tree_nets $output] }
+  }
+  return $nets
 }
-proc net_loads {net} {
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+  return ""
+}
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+proc macro_arrival {iterms} {
+  set latest 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set register_mean [mean_register_arrival]
+foreach item $macro_clocks {
+  lassign $item iterm root_name
+  break
+}
+set candidates {}
+foreach net [ungated_tree_nets [$block findNet $root_name]] {
+  set pin [net_driver_pin $net]
+  if {$pin eq ""} continue
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
   }
-  return $loads
+  if {[llength $loads] == 0} continue
+  lappend candidates [list $net [get_property $pin arrival_max_rise] $loads]
 }
-proc leaf_parents {net} {
-  set parents {}
-  set child_leaves 0
-  foreach inst [net_loads $net] {
-    set output [buffer_output $inst]
-    if {$output eq "NULL"} continue
-    set below [net_loads $output]
-    if {[llength [lsearch -all -inline -not [lmap load $below {[$load getMaster] getName}] BUF*]] > 0} {
-      incr child_leaves
-    } else {
-      lappend parents {*}[leaf_parents $output]
-    }
-  }
-  if {$child_leaves > 0} { lappend parents $net }
-  return $parents
-}
+puts [format "cts: register mean arrival %.1f ps, %d ungated tree nets to hang macros on" \
+  $register_mean [llength $candidates]]
 set macro_pins {}
 foreach item $macro_clocks {
   lassign $item iterm root_name
-  dict lappend macro_pins [list [$iterm getInst] $root_name] $iterm
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+
+# Pick the net whose predicted arrival at (x, y) lies nearest the target
+# A distance term of 0.05 ps per um breaks ties towards shorter wires.
+proc pick_net {x y target} {
+  global candidates taken
+  set best {}
+  set best_cost 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival loads
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
+    set distance -1
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      set d [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+      if {$distance < 0 || $d < $distance} { set distance $d }
+    }
+    set predicted [expr {$arrival + 28.0 + 0.6 * $distance}]
+    set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
+    if {$best eq {} || $cost < $best_cost} {
+      set best [list $net $predicted $distance]
+      set best_cost $cost
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no ungated tree net left to hang a macro on"
+  }
+  return $best
 }
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set taken {}
+set hung {}
 set index 0
-dict for {key iterms} $macro_pins {
-  lassign $key inst root_name
-  set parents [leaf_parents [$block findNet $root_name]]
+dict for {inst iterms} $macro_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   if {!$found} {
     set box [$inst getBBox]
     set x [$box xMin]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set best NULL
-  set best_distance 0
-  foreach net $parents {
-    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
-    foreach load [net_loads $net] {
-      lassign [$load getLocation] load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq "NULL"} {
-    error "cts: no register tree net for [$inst getName]"
-  }
-  dict incr taken [$best getName]
+  lassign [pick_net $x $y $register_mean] net predicted distance
+  dict incr taken [$net getName]
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
   set leaf [odb::dbNet_create $block "clknet_macro_$index"]
   $leaf setSigType CLOCK
   $buffer setLocation [expr {max($x - 2000, [[$block getCoreArea] xMin])}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $leaf
   foreach iterm $iterms {
     $iterm connect $leaf
   }
-  puts [format "cts: %s on its own buffer from %s, %.1f um from that net's nearest leaf buffer" \
-    [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  dict set hung [$inst getName] [list $buffer $net $predicted $x $y $iterms]
   incr index
+}
+
+# Correct each macro by its measured error
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name item} $hung {
+    lassign $item buffer net predicted x y iterms
+    set error [expr {[macro_arrival $iterms] - $predicted}]
+    set actual [macro_arrival $iterms]
+    if {abs($actual - $register_mean) <= 15.0} continue
+    dict incr taken [$net getName] -1
+    lassign [pick_net $x $y [expr {$register_mean - $error}]] new_net new_predicted distance
+    dict incr taken [$new_net getName]
+    if {$new_net eq $net} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $new_net
+    dict set hung $name [list $buffer $new_net [expr {$new_predicted + $error}] $x $y $iterms]
+    incr moved
+  }
+  puts "cts: round $round moved $moved macro buffers"
+}
+estimate_parasitics -placement
+dict for {name item} $hung {
+  lassign $item buffer net predicted x y iterms
+  puts [format "cts: %s on its own buffer from %s, clock at %.1f ps (register mean %.1f)" \
+    $name [$net getName] [macro_arrival $iterms] $register_mean]
 }
 global_connect
 estimate_parasitics -placement
@@ -172,10 +243,73 @@ report_corners cts_before_repair
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Report the clock arrivals by kind of sink
+# Registers are split by whether a clock gate lies above them. Times are the late arrivals at
+# the slow corner, in ps.
+proc gated_register {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![string match BUF* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+proc arrival_summary {title pins} {
+  set values [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set count [llength $values]
+  puts [format "cts: %-16s %5d  min %6.1f  p10 %6.1f  mean %6.1f  p90 %6.1f  max %6.1f" $title $count \
+    [lindex $values 0] [lindex $values [expr {$count / 10}]] [expr {[tcl::mathop::+ {*}$values] / $count}] \
+    [lindex $values [expr {$count * 9 / 10}]] [lindex $values end]]
+}
+set sink_pins [dict create gated {} free {} gates {} macros {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+        dict lappend sink_pins macros [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  } elseif {[string match SDFH* [$master getName]]} {
+    dict lappend sink_pins [expr {[gated_register $inst] ? "gated" : "free"}] [get_pins [$inst getName]/CLK]
+  } elseif {[string match ICG* [$master getName]]} {
+    dict lappend sink_pins gates [get_pins [$inst getName]/CLK]
+  }
+}
+arrival_summary "gated registers" [dict get $sink_pins gated]
+arrival_summary "free registers" [dict get $sink_pins free]
+arrival_summary "clock gate inputs" [dict get $sink_pins gates]
+arrival_summary "macro clock pins" [dict get $sink_pins macros]
+
+# Repair slew and capacitance
+# The scan flops may now grow to x2 to x4: the x1 flop could not drive the map entries' read
+# fanout within the slew limit (72 misses near 390 ps in the first pass). The scan enable tree
+# built by placement is repaired with its case analysis lifted for this step alone, because
+# repair_design skips a constant net (16 misses up to 722 ps in the first pass).
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+report_corners cts_after_design_repair
+
 # Repair setup, then hold
 # Hold is repaired to 15 ps, which covers the gap between the flow's and sign-off's extraction.
+# The kit's hold buffers (HB1xp67 to HB4xp67) are freed for hold repair alone: they give several
+# times a BUFx2's delay for its area.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15 -verbose
+set_dont_use $hold_cells
 report_corners cts_after_repair
 
 # Put a wide rule on the trunk

@@ -62,7 +62,12 @@ if {$step eq "global"} {
   report_corners grt_before_repair
 
   # Repair slew and capacitance
+  # As in the tree step, the scan flops may grow and the scan enable tree is repaired with its
+  # case analysis lifted for this step alone.
+  unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+  unset_case_analysis [get_ports scan_en]
   repair_design -verbose
+  set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
   set congested [end_incremental_route $reports/5_1_grt_congestion_design.rpt]
@@ -72,7 +77,10 @@ if {$step eq "global"} {
   # buffer takes several seconds with these parasitics, and chasing the margin took over ten minutes.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 0 -verbose
+  set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement
   set congested [end_incremental_route $reports/5_1_grt_congestion_timing.rpt]
