@@ -12,31 +12,41 @@ BACKEND_ORFS = $(ORFS) \
 	REPORTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BACKEND_BUILD)/objects
 
-.PHONY: scan-stitch backend-place cts route-global route finish gds backend clock-report scan-shift
+# Each stage runs a copy of its script taken when it starts, so that the script can be edited
+# while a long stage runs.
+define snapshot
+$(shell mkdir -p $(BACKEND_BUILD)/scripts && cp flow/scripts/$(1) $(BACKEND_BUILD)/scripts/$(1) && echo $(CURDIR)/$(BACKEND_BUILD)/scripts/$(1))
+endef
+
+.PHONY: scan-stitch backend-place cts route-global route eco finish gds backend clock-report scan-shift
 
 scan-stitch: $(BACKEND_BUILD)/3_place_gp.odb
 backend-place: $(BACKEND_BUILD)/3_place.odb
 cts: $(BACKEND_BUILD)/4_cts.odb
 route-global: $(BACKEND_BUILD)/5_1_grt.odb
 route: $(BACKEND_BUILD)/5_route.odb
+eco: $(BACKEND_BUILD)/5_3_eco.odb
 finish: $(BACKEND_BUILD)/6_final.odb
 gds: $(BACKEND_BUILD)/6_final.gds
 backend: gds
 
 # Stage keys
 # The flow's placement key is read, never remade here, because the flow's folder is not written.
-KEY_FILES_stitch = flow/scripts/scan_stitch.tcl $(STAMPS)/place.key
+KEY_FILES_stitch = flow/scripts/scan_stitch.tcl
 KEY_FILES_backend_place = flow/scripts/place.tcl flow/constraints/rename.sdc
 KEY_FILES_cts = flow/scripts/cts.tcl flow/constraints/rename.sdc
 KEY_FILES_route_global = flow/scripts/route.tcl
 KEY_FILES_route = flow/scripts/route.tcl
+KEY_FILES_eco = flow/scripts/eco.tcl flow/constraints/rename.sdc
 KEY_FILES_finish = flow/scripts/finish.tcl
 
+$(BACKEND_STAMPS)/stitch.key: $(STAMPS)/place.key
 $(BACKEND_STAMPS)/backend_place.key: $(BACKEND_STAMPS)/stitch.key
 $(BACKEND_STAMPS)/cts.key: $(BACKEND_STAMPS)/backend_place.key
 $(BACKEND_STAMPS)/route_global.key: $(BACKEND_STAMPS)/cts.key
 $(BACKEND_STAMPS)/route.key: $(BACKEND_STAMPS)/route_global.key
-$(BACKEND_STAMPS)/finish.key: $(BACKEND_STAMPS)/route.key
+$(BACKEND_STAMPS)/eco.key: $(BACKEND_STAMPS)/route.key
+$(BACKEND_STAMPS)/finish.key: $(BACKEND_STAMPS)/eco.key
 
 $(BACKEND_STAMPS)/%.key: FORCE
 	@mkdir -p $(BACKEND_STAMPS)
@@ -47,28 +57,32 @@ $(BACKEND_STAMPS)/%.key: FORCE
 $(BACKEND_BUILD)/3_place_gp.odb: $(BACKEND_STAMPS)/stitch.key | $(FLOW_BUILD)/3_place_gp.odb
 	@mkdir -p $(BACKEND_BUILD)
 	cp $(FLOW_BUILD)/3_place_gp.odb $(BACKEND_BUILD)/3_place_gp_unstitched.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_stitch.tcl RUN_LOG_NAME_STEM=3_scan_stitch
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,scan_stitch.tcl) RUN_LOG_NAME_STEM=3_scan_stitch
 
 # Detailed placement, by the flow's own placement script
 $(BACKEND_BUILD)/3_place.odb: $(BACKEND_STAMPS)/backend_place.key | $(BACKEND_BUILD)/3_place_gp.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place.tcl RUN_LOG_NAME_STEM=3_place PLACE_STEP=detailed
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,place.tcl) RUN_LOG_NAME_STEM=3_place PLACE_STEP=detailed
 
 # Clock tree and repair at both corners
 $(BACKEND_BUILD)/4_cts.odb: $(BACKEND_STAMPS)/cts.key | $(BACKEND_BUILD)/3_place.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_cts
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,cts.tcl) RUN_LOG_NAME_STEM=4_cts
 
 # Routing
 # The global step stops at 5_1_grt.odb, so that overflow and slack can be judged before the
 # detailed router is started.
 $(BACKEND_BUILD)/5_1_grt.odb: $(BACKEND_STAMPS)/route_global.key | $(BACKEND_BUILD)/4_cts.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl RUN_LOG_NAME_STEM=5_1_grt ROUTE_STEP=global
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,route.tcl) RUN_LOG_NAME_STEM=5_1_grt ROUTE_STEP=global
 
 $(BACKEND_BUILD)/5_route.odb: $(BACKEND_STAMPS)/route.key | $(BACKEND_BUILD)/5_1_grt.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl RUN_LOG_NAME_STEM=5_route ROUTE_STEP=detailed
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,route.tcl) RUN_LOG_NAME_STEM=5_route ROUTE_STEP=detailed
+
+# Timing ECO on the routed database
+$(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.key | $(BACKEND_BUILD)/5_route.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
 
 # Final database, netlist and parasitics
-$(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_route.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=6_final
+$(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_3_eco.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,finish.tcl) RUN_LOG_NAME_STEM=6_final
 
 # GDS
 # KLayout finds the LEFs through the .lyt, whose paths count from the DEF's folder. The .lyt and
@@ -90,3 +104,45 @@ clock-report:
 
 scan-shift: $(BACKEND_BUILD)/6_final.odb
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/3_scan_chains.rpt
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, since a second corner loaded would
+# lend it its delays. The GDS and the SPEF are the back end's own.
+VIEWS_BUILD ?= build/views
+VIEWS_DB = $(CURDIR)/$(BACKEND_BUILD)/6_final.odb
+.PHONY: views
+views: $(VIEWS_BUILD)/rename.lef $(VIEWS_BUILD)/rename_slow.lib $(VIEWS_BUILD)/rename_fast.lib \
+	$(VIEWS_BUILD)/rename.gds $(VIEWS_BUILD)/rename_slow.spef $(VIEWS_BUILD)/rename_fast.spef
+
+$(VIEWS_BUILD)/rename.lef: $(BACKEND_BUILD)/6_final.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+		VIEWS_STEP=abstract VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD)
+
+$(VIEWS_BUILD)/rename_%.lib: $(BACKEND_BUILD)/6_final.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
+		VIEWS_SPEF=$(CURDIR)/$(BACKEND_BUILD)/6_final_$*.spef
+
+$(VIEWS_BUILD)/rename_%.spef: $(BACKEND_BUILD)/6_final.odb
+	@mkdir -p $(VIEWS_BUILD)
+	cp $(BACKEND_BUILD)/6_final_$*.spef $@
+
+$(VIEWS_BUILD)/rename.gds: $(BACKEND_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS_BUILD)
+	cp $< $@
+
+# Sign-off
+# The whole sign-off run on the final database, then the project's own checks of what sign-off
+# does not measure: the floorplan targets and chains, the clock arrivals, the scan shift and the
+# four-state reset.
+SIGNOFF_OUT ?= build/signoff/rename
+.PHONY: signoff own-checks
+signoff: gds
+	signoff run signoff/rename.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: $(BACKEND_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory scan-shift
+	bash scripts/fourstate.sh

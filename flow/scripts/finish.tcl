@@ -1,7 +1,7 @@
 # Seacoast-REN final views
 
 set_thread_count $::env(NUM_CORES)
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 

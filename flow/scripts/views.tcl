@@ -8,14 +8,21 @@ file mkdir $out
 
 if {$::env(VIEWS_STEP) eq "timing"} {
   # Time one corner in this session, since a second corner loaded would lend it its delays
-  foreach lib $::env(LIB_FILES) {
+  set corner $::env(VIEWS_CORNER)
+  set libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+  foreach lib [concat $::env($libs) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
   }
   set ::env(RENAME_VIEWS) 1
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   read_spef $::env(VIEWS_SPEF)
-  write_timing_model -library_name rename_$::env(VIEWS_CORNER) $out/rename_$::env(VIEWS_CORNER).lib
-  puts "views: wrote rename_$::env(VIEWS_CORNER).lib"
+  write_timing_model -library_name rename_$corner $out/rename_$corner.lib
+  # The SDC with every figure resolved, as this corner's session read it
+  write_sdc -no_timestamp $out/rename_$corner.sdc
+  puts "views: wrote rename_$corner.lib and rename_$corner.sdc"
 } else {
   # Write the abstract, the netlist and the pin order
   write_abstract_lef -bloat_occupied_layers $out/rename.lef
