@@ -75,6 +75,72 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Balance the leaves
+# The tree builder balances the clock gates' subtrees against the free branches only coarsely: in
+# run B2 the leaf nets' mean arrivals lay from 70 ps before the registers' mean to 60 ps after it
+# (placement parasitics, slow corner), which both costs hold buffers and puts port registers
+# outside sign-off's window of 62.5 ps around the mean. The late leaves are left as they are, and
+# every leaf more than 12 ps earlier than the first round's mean plus 20 ps gets one BUFx2 ahead
+# of its buffer in each of five rounds, each timed afresh. Moving late leaves up the tree instead
+# loaded the upper nets and made other leaves later still (up to 122 ps late in a trial).
+set_propagated_clock [all_clocks]
+proc leaf_groups {} {
+  set groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    set driver NULL
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      } else {
+        incr others
+      }
+    }
+    if {[llength $pins] == 0 || $others > 0 || $driver eq "NULL"} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend groups [list $net $driver $pins]
+  }
+  return $groups
+}
+proc pins_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+set skew_index 0
+set groups [leaf_groups]
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  set all_pins {}
+  foreach group $groups { lappend all_pins {*}[lindex $group 2] }
+  set mean [pins_mean $all_pins]
+  if {$round == 1} { set target [expr {$mean + 20.0}] }
+  set delayed 0
+  set low 0.0
+  set high 0.0
+  foreach group $groups {
+    lassign $group net driver pins
+    set error [expr {[pins_mean $pins] - $target}]
+    set low [expr {min($low, $error)}]
+    set high [expr {max($high, $error)}]
+    if {$error >= -12.0} continue
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "clkbuf_skew_$skew_index" -net_name "clknet_skew_$skew_index"
+    [[$driver findITerm A] getNet] setSigType CLOCK
+    incr skew_index
+    incr delayed
+  }
+  puts [format "cts: leaf balance round %d: register mean %.1f ps, leaves %+.1f to %+.1f ps from %.1f; %d delayed" \
+    $round $mean $low $high $target $delayed]
+}
+estimate_parasitics -placement
+
 # Hang the macros on the register tree
 # Each macro gets a leaf buffer of its own beside it, driven by the ungated tree net that brings
 # its clock pins nearest the registers' mean arrival. The arrival at a macro is predicted as the
