@@ -5,8 +5,9 @@ Seacoast-REN integration notes
 Seacoast-REN is the ten-wide register rename block of the server core, one per
 core. It is a flat hard block with an L-shaped outline. The branch-resolution
 unit of the core is placed in its northeast notch, decode to the north and
-dispatch to the south. The outline and pin positions are provisional until RTL
-freeze. The design is specified in the Seacoast-REN register rename specification and its ports in
+dispatch to the south. The RTL is frozen. The outline for the next layout pass
+is stated in the specification (section RTL freeze and outline); the pin
+positions follow it. The design is specified in the Seacoast-REN register rename specification and its ports in
 the Seacoast-REN interface.
 
 What you must connect
@@ -133,9 +134,9 @@ The design is full scan with 16 chains. Connect ``scan_in[i]`` and
 ``scan_out[i]`` to chain *i* of the core's scan network, and drive ``scan_en``
 high for shift and low for capture and functional operation. ``scan_en`` opens
 every clock gate of the block. Shift at up to 100 MHz, with 5 ns budgets on
-every scan port. The chains are of equal length within one flop (about 319
-flops each, estimate) and are stitched after placement, so their order comes
-with the scan-inserted netlist. The kit's scan flop has only an inverting
+every scan port. The chains are of equal length within one flop (343 or 344
+of the 5,494 scan flops each, in runs B2 and B3) and are stitched after
+placement, so their order comes with the scan-inserted netlist. The kit's scan flop has only an inverting
 output, so a chain may invert from input to output. Take the parity of each
 chain from that netlist.
 

@@ -43,6 +43,7 @@ proc report_corners {stage} {
 # the fast corner is not timed with the slow one's wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+file mkdir $::env(OBJECTS_DIR)
 set spef $::env(OBJECTS_DIR)/5_3_eco_start.spef
 write_spef $spef
 foreach corner {slow fast} {

@@ -69,17 +69,24 @@ macro 4 through the flush replay into the map entries, with two overloaded gates
 203 ps) that repair after the clock tree must fix. The testbench does not run in Icarus 13, which
 crashes on its constructs, so the four-state run has a bench of its own.
 
-Back end (not in CI): `flow/backend.mk` adds `make scan-stitch backend-place cts route-global route
-finish gds` in `build/backend/`, `scripts/scan_shift.sh` flushes a pattern through every chain of a
-netlist (16 of 16 chains passed after stitching in B1), and `scripts/clock_report.tcl` reports clock
-latency and skew.
-
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). `make place` builds the flow through placement
 (about 30 minutes on 8 threads); `make synth`, `make floorplan`, `make pdn`, `make scan` and
 `make place-global` stop earlier. A stage is redone only when the content of its inputs changes.
 `NUM_CORES` sets the thread count (default 8).
+
+The back end (`flow/backend.mk`, not in CI) goes on in `build/backend/` (another folder with
+`BACKEND_BUILD=...`): `make scan-stitch backend-place cts route-global route eco finish gds`.
+Each stage runs a copy of its script taken when it starts.
+
+- `make signoff` rebuilds everything from a clean checkout to GDS, runs
+  `signoff run signoff/rename.toml` (every check, both modes, both corners) and then
+  `make own-checks`: the floorplan check on the final database, the clock report at both corners,
+  the scan shift simulation on the final netlist and the four-state run.
+- `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, pin order, and
+  for each corner (in a session of its own) the Liberty timing model, the SDC as read and the SPEF.
+- `make clock-report` and `make scan-shift` can be run alone on the final database.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, the
