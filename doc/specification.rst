@@ -421,8 +421,8 @@ enable of every clock gate, which opens all gates during shift.
 Floorplan
 =========
 
-The outline is provisional until RTL freeze, when it is fixed from the measured
-area at 46% utilization.
+The RTL is frozen (see RTL freeze and outline below), and the outline for the
+next layout pass is fixed from the frozen RTL's placed area at 46% utilization.
 
 Outline
 -------
@@ -603,6 +603,41 @@ of a full 180 um would sit at 44.4%.
 The plan counts about 43,500 cells and 5,100 flops (estimate), and the
 requirements about 50,000 cells. The outline is fixed from the synthesized
 area, not from either figure.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit bed6943. Its last change declared the free-list
+staging entries as one packed array, because sign-off's RTL comparison of the
+first back-end netlist could not pair 72 staging registers: synthesis had read
+one free list's unpacked entries as a memory of 16-bit words and named the
+registers by word. A later RTL change needs a reason from a report, a review or
+a failing test.
+
+The frozen RTL's placed database (run P4) holds 12,908 um2 of cells, taps and
+macros, measured over the L-shaped core by the project's floorplan check. At
+46% the L-shaped core needs 12,908 / 0.46 = 28,061 um2. With the same margins
+(2.16 um on each side) and a notch of 0.4 of each side, the floorplan's own
+rounding to sites and rows gives:
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+Bounding box (die)         187.866 um wide, 187.92 um tall
+die_area_um2               35,304 (the bounding box, as sign-off
+                           measures it)
+Notch (northeast)          75.114 um wide, 75.06 um tall; inner
+                           corner at (112.752, 112.86)
+Die corners                (0, 0), (187.866, 0), (187.866, 112.86),
+                           (112.752, 112.86), (112.752, 187.92),
+                           (0, 187.92)
+L-shaped die area          29,666 um2
+L-shaped core area         28,061 um2, 46.0% utilization
+=========================  ==========================================
+
+The floorplan script reaches this outline with a box setting of 187.88 um. The
+first full layout pass (runs P4 and B2) was made on the trial outline, 186.57 um
+square with a notch of 74.63 by 74.52 um, at 46.7%.
 
 Timing budgets
 --------------

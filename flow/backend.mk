@@ -146,3 +146,9 @@ own-checks: $(BACKEND_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory scan-shift
 	bash scripts/fourstate.sh
+
+# Layout picture of the final database (placement density, macros and outline)
+.PHONY: picture
+picture: $(BACKEND_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb \
+		PICTURE_PNG=$(CURDIR)/$(BACKEND_BUILD)/reports/6_final.png openroad -no_init -exit scripts/layout_picture.tcl

@@ -19,6 +19,12 @@ S4      e064b98 H=6  synthesis     not timed             not run        not run 
 P3      e064b98      placement     +85.1 / 0             not run        0 (trial GR)  not run  12,929    54,530        46.8%     trial_placement
 B1 CTS  e064b98      clock tree    +44.8 / 0             +1.0 fast      not run       not run  not read  64,753        not read  backend_first_pass
 B1 GR   e064b98      global route  +10.1 / 0             0.0 slow       0             not run  not read  about 64,780  not read  backend_first_pass
+S5      bed6943      synthesis     not timed             not run        not run       not run  11,927    53,498        not run   backend_second_pass
+P4      bed6943      placement     +125.7 / 0            not run        0 (trial GR)  not run  12,908    54,020        46.7%     backend_second_pass
+B2 CTS  bed6943      clock tree    +25.6 / 0             +4.5 fast      not run       not run  not read  60,187        not read  backend_second_pass
+B2 GR   bed6943      global route  +6.0 / 0              +1.6 fast      0             not run  not read  about 60,210  not read  backend_second_pass
+B3 CTS  bed6943      clock tree    +42.4 / 0             -40.9 fast     not run       not run  not read  61,466        not read  backend_second_pass
+B3 GR   bed6943      global route  +8.6 / 0              +1.3 fast      0             not run  not read  about 61,490  not read  backend_second_pass
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the

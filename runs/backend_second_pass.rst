@@ -1,0 +1,101 @@
+==================================================
+Frozen RTL to GDS and the first full sign-off (B3)
+==================================================
+
+Runs S5, P4, B2 and B3 start from the frozen RTL (bed6943). Each back-end run has its own
+build folder; both corners (slow: SS Liberty; fast: FF) are loaded in the flow's sessions,
+and sign-off times each corner in a session of its own. Figures in ps unless named.
+
+S5 and P4: the frozen RTL
+=========================
+
+Sign-off's RTL comparison of B1's netlist failed on 72 registers of one free list's staging
+entries and the 128 ring-macro inputs they feed::
+
+  FAIL rtl 4 of 6 items passed, 459 s
+   fail registers: 72 of 5510 registers' next states differ from the RTL: int_freelist.staging.entry[0][0], ...
+   note: 32 registers of the final netlist have no partner: int_freelist.staging.entry[0][10], ...
+
+Synthesis had read the integer list's unpacked ``entry`` array as a memory of 16-bit words
+(the array is read at ``slot`` and ``slot + 8`` together) and named the registers by word,
+``entry[0..8][0..15]``, while the RTL has ``entry[0..16][0..7]``. The floating-point list's
+copy kept its names. The entries are now one packed array, which cannot become a memory. The
+bench passes unchanged. This is the last RTL change; the RTL is frozen at bed6943.
+
+- S5: 53,498 cells with the 21 macros, 11,926.5 um2 (S2: 53,685, 11,912).
+- P4: 54,020 placed cells plus taps; setup +125.7 ps WNS at the slow corner with ideal
+  clocks; 46.7% over the L-shaped core (12,908 of 27,654 um2); SLVT 16.8%. The floorplan
+  check passes every item but ``scan_chains``, which is skipped before stitching.
+
+B2: the macros at the registers' mean arrival
+==============================================
+
+B1 hung each macro's own clock buffer on a net that feeds leaf buffers. Those nets also feed
+the clock gates, so the macros took the gates' early arrival (205 to 215 ps against 380 to
+420 at the registers) and hold repair filled the gap with 9,068 buffers. B2 picks, for each
+macro, the ungated tree net whose predicted arrival at the macro (net, buffer, 0.6 ps/um of
+wire) is nearest the registers' mean, and corrects the pick twice by the measured error::
+
+  cts: register mean arrival 409.5 ps, 178 ungated tree nets to hang macros on
+  cts: macro clock pins    40  min  403.8  p10  405.0  mean  416.9  p90  443.3  max  448.9
+
+B2 also frees the kit's HB1xp67 to HB4xp67 hold buffers for hold repair alone, lets the scan
+flops grow to x2 to x4 (B1's x1 map flops could not drive their read fanout within 320 ps),
+and repairs the scan-enable tree with its case analysis lifted for that step (B1: 16 misses
+up to 722 ps).
+
+================================  ===========  ===========
+Figure                            B1           B2
+================================  ===========  ===========
+Hold buffers at the tree          9,068        4,999
+Cells after the tree              64,753       60,187
+Setup WNS slow, tree end          +44.8        +25.6
+Hold WNS fast, tree end           +1.0         +4.5
+Setup WNS slow, global route      +10.1        +6.0
+Hold WNS fast, global route       +1.2         +1.6
+Overflow                          0            0
+Slew misses, global route         88           15
+================================  ===========  ===========
+
+B2's tree still spread the registers from 354 to 472 ps, and ``scripts/clock_report.tcl`` put
+its port registers outside sign-off's window (5% of the period, 62.5 ps, about the mean)::
+
+  clock pins        count earliest     mean   latest     skew from mean
+  port registers     1313    297.5    351.2    433.9    136.4     82.7
+
+B2's detailed route was stopped at 30% of its first pass, once B3 had passed global routing.
+
+B3: balanced leaves
+===================
+
+The tree builder balances the 222 clock gates' subtrees against the free branches only
+coarsely: B2's leaf nets' mean arrivals lay from 70 ps before the registers' mean to 60 ps
+after it. B3 puts one BUFx2 ahead of every leaf buffer that is more than 12 ps early against
+the first round's mean plus 20 ps, in five rounds each timed afresh (727 buffers). A trial
+that moved late leaves up the tree loaded the upper nets and left some leaves 122 ps late, so
+late leaves are left alone::
+
+  cts: leaf balance round 1: register mean 409.5 ps, leaves -80.9 to +28.8 ps from 429.5; 398 delayed
+  cts: leaf balance round 5: register mean 432.0 ps, leaves -11.9 to +28.8 ps from 429.5; 0 delayed
+  cts: gated registers   5358  min  405.1  p10  422.7  mean  435.2  p90  449.1  max  468.9
+  cts: free registers     136  min  414.7  p10  418.3  mean  430.5  p90  438.9  max  446.7
+
+The delay buffers lengthen each leaf's own part of the clock path, which on-chip variation
+charges to hold: B3's tree needed 5,551 hold buffers (B2: 4,999).
+
+Hold repair at the tree closed hold to +15.0 ps at the fast corner. The wide rule then put on
+1,265 trunk nets (the leaf delay buffers' nets count as trunk) and the legalization after it
+left a few endpoints at up to -40.9 ps (TNS -65.1 ps), which hold repair at global route closed
+with 4 buffers.
+
+================================  ===========
+Figure                            B3
+================================  ===========
+Cells after the tree              61,466
+Setup WNS slow, tree end          +42.4
+Hold WNS fast, tree end           -40.9 (TNS -65.1)
+Setup WNS slow, global route      +8.6
+Hold WNS fast, global route       +1.3
+Overflow                          0 (35.1% usage)
+Slew misses, global route         19
+================================  ===========

@@ -15,29 +15,36 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The full-size design is placed (run P3) and has been taken through scan stitching, the clock
-tree and global routing in a first back-end pass (B1, [runs/backend_first_pass.rst](runs/backend_first_pass.rst)).
-It is not routed in detail and not signed off. The clock tree leaves about 250 ps of skew between
-gated and free branches, which hold repair covered with 9,068 buffers (64,753 cells); balancing the
-tree, detailed routing, extraction, GDS, the hand-off views and a complete sign-off run are the next
-work. The RTL is not frozen yet, so the outline is not fixed.
+The RTL is frozen at bed6943, and the outline for the next layout pass is stated in the
+specification (section RTL freeze and outline): a die box of 187.866 by 187.92 um
+(die_area_um2 35,304) with a 75.114 by 75.06 um northeast notch, for 46.0% over the L-shaped
+core from the frozen RTL's placed database (P4, 12,908 um2). This pass still uses the trial
+outline (186.57 um square, notch 74.63 by 74.52 um, 46.7%).
+
+The frozen RTL has been taken through scan stitching, a balanced clock tree and global routing
+(run B3, [runs/backend_second_pass.rst](runs/backend_second_pass.rst)); its detailed routing is
+the run in progress. Sign-off's logic checks (size, structure, equiv, rtl, crossings, gatesim)
+pass on B3's global-route netlist, and the function checks (lock, design, bench, coverage,
+mutants, faults) on the frozen RTL.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 10 uops per cycle | 10.0 (`FIGURE uops_per_cycle`) | bench test=workload, 4737971 |
-| Decode to dispatch | at most 7 cycles | 6 | bench test=latency, 4737971 |
-| Flush to first renamed group | at most 9 cycles | 8 | bench test=flush, 4737971 |
-| Setup at SS, placed, ideal clocks | about -62 ps or better at this stage | +85.1 ps WNS, 0 TNS | P3, RTL e064b98 |
-| First-half tag path (review finding 10) | reported | +375.1 ps | P3, RTL e064b98 |
-| Cells | about 50,000 | 53,685 synthesized, 54,530 placed | S2 and P3 |
-| Utilization over the L-shaped core | 46% at RTL freeze | 46.8% | P3 |
-| SLVT share | at most 32% of cells | 15.6% placed (not yet measured by an own script) | P3 |
-| Hold, IR drop, DRC, LVS, antennas, power | per the limits | not run | |
+| Throughput | 10 uops per cycle | 10.0 (`FIGURE uops_per_cycle`) | bench test=workload, bed6943 |
+| Decode to dispatch | at most 7 cycles | 6 | bench test=latency, bed6943 |
+| Flush to first renamed group | at most 9 cycles | 8 | bench test=flush, bed6943 |
+| Setup at SS, placed, ideal clocks | about -62 ps or better at this stage | +125.7 ps WNS, 0 TNS | P4, RTL bed6943 |
+| Setup at SS, global route, propagated clocks | 0 or better | +8.6 ps WNS, 0 TNS | B3 GR, flow 5fb09af |
+| Hold at FF, global route | 0 or better | +1.3 ps WNS | B3 GR |
+| Registers' clock arrival, slow corner, placement parasitics | port registers within 62.5 ps of the mean | 405 to 469 ps about a mean of 432 | B3 CTS |
+| Cells | about 50,000 | 53,498 synthesized, 54,020 placed, 61,466 after the tree | S5, P4, B3 |
+| Utilization over the L-shaped core | 46% at RTL freeze | 46.7% on the trial outline; 46.0% on the stated outline | P4 |
+| SLVT share | at most 32% of cells | 16.8% placed, 14.8% after the tree (own scripts) | P4, B3 |
+| Hold buffers | as few as the tree allows | 5,551 (B1: 9,068) | B3 CTS |
+| IR drop, DRC, LVS, antennas, power | per the limits | not yet run on a routed database | |
 
 `FIRST_HALF_LANES` is 5: of 4, 5 and 6 lanes it gives the fewest cells (runs S2 to S4 in
 [runs/half_lanes.rst](runs/half_lanes.rst)). All three are 7 to 8% above the 50,000-cell estimate.
-The design is neither padded nor cut to meet it. The outline is provisional (186.57 um square, notch
-74.63 by 74.52 um) until RTL freeze.
+The design is neither padded nor cut to meet it.
 
 What `make ci` checks and what it does not:
 
@@ -64,9 +71,9 @@ checks 4.5, early run 2, four-state run under 1). That is over the 20-minute aim
 placement so that the keep-out check is made on a legal placement.
 
 Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
-counters, so the structure check will flag an unread input. The worst placed paths run from log
-macro 4 through the flush replay into the map entries, with two overloaded gates (slews of 192 and
-203 ps) that repair after the clock tree must fix. The testbench does not run in Icarus 13, which
+counters; it is listed under [[allow]] in `signoff/rename.toml`, and the structure check passes
+with it. The clock tree's leaf delay buffers lengthen each leaf's own clock path, which on-chip
+variation charges to hold (5,551 hold buffers in B3 against 4,999 in B2). The testbench does not run in Icarus 13, which
 crashes on its constructs, so the four-state run has a bench of its own.
 
 ## Use
