@@ -99,3 +99,42 @@ Hold WNS fast, global route       +1.3
 Overflow                          0 (35.1% usage)
 Slew misses, global route         19
 ================================  ===========
+
+B3: detailed routing
+====================
+
+The detailed router (stock settings, 8 threads) took 101 minutes for its first pass over
+B3's global route, and left 71,734 markers, most on M2::
+
+  [INFO DRT-0199]   Number of violations = 71734.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  EOL                  0   4083      0   1393      0    820      0    189      0     35      0      4
+  Metal Spacing      269   1964      0   2878      0   2151      0   1279      0   1027      0     29
+  Short                0   6159    322   4455     43   1364     92    600      8    168     23     40
+  eolKeepOut           0  18305      0   4490      0   4368      0   1074      0    217      0     53
+
+Global routing had used 41% of M2 and 47% of M3 against 21 to 24% of M6 and M7, with a flat
+derate of a fifth on every layer. The guides crowd M2, where every cell pin is reached. The
+second pass was at 30% with 61,650 markers after 30 minutes when the work stopped, so B3 has
+no routed database.
+
+A trial global route (G1, own folder, 6 threads, not kept) on B3's tree derated M2 by half and
+M3 by 35%:
+
+================================  ===========  ===========
+Figure                            B3 GR        G1
+================================  ===========  ===========
+M2 demand (of capacity)           279,277      196,038
+M3 demand                         394,048      351,591
+M4 to M7 usage                    21 to 35%    27 to 43%
+Overflow                          0            0
+Wirelength (um)                   955,512      992,306
+Setup WNS slow before repair      -38.7        -163.9
+Setup TNS slow before repair      -385         -36,572
+================================  ===========  ===========
+
+Setup repair on G1 had not converged after 30 minutes (WNS between -261 and -325 ps on the map
+entries), so G1 was stopped and ``flow/scripts/route.tcl`` keeps the flat derate. Halving M2
+moves too much wire into detours. A milder derate of M2, and the placement of the hold buffers,
+are what the next global route has to weigh. Both are judged at global route before the
+detailed router is started again.

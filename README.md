@@ -22,10 +22,15 @@ core from the frozen RTL's placed database (P4, 12,908 um2). This pass still use
 outline (186.57 um square, notch 74.63 by 74.52 um, 46.7%).
 
 The frozen RTL has been taken through scan stitching, a balanced clock tree and global routing
-(run B3, [runs/backend_second_pass.rst](runs/backend_second_pass.rst)); its detailed routing is
-the run in progress. Sign-off's logic checks (size, structure, equiv, rtl, crossings, gatesim)
-pass on B3's global-route netlist, and the function checks (lock, design, bench, coverage,
-mutants, faults) on the frozen RTL.
+(run B3, [runs/backend_second_pass.rst](runs/backend_second_pass.rst)). It is not routed in
+detail: the detailed router's first pass over B3 took 101 minutes and left 71,734 markers, most
+of them on M2, and its second pass had not ended when this was written. There is therefore no
+routed database, GDS, complete sign-off run, hand-off views or `make signoff` wall time yet.
+A trial global route that halved M2's capacity moved a third of M2's wire up but cost 125 ps of
+setup before repair, and repair did not converge, so it was not kept.
+Sign-off's logic checks (size, structure, equiv, rtl, crossings, gatesim) pass on B3's
+global-route netlist, and the function checks (lock, design, bench, coverage, mutants, faults)
+on the frozen RTL.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
