@@ -100,6 +100,34 @@ Overflow                          0 (35.1% usage)
 Slew misses, global route         19
 ================================  ===========
 
+B3: the leaf delay buffers after legalization
+=============================================
+
+``scripts/clock_report.tcl`` on B3's global-route database (one corner a session, placement
+parasitics) found the tree far wider than the tree step had measured::
+
+  clock pins        count earliest     mean   latest     skew from mean
+  registers          5494    335.9    391.8    542.6    206.7    150.8     (slow)
+  port registers     1313    348.2    400.5    542.6    194.4    142.1     (slow)
+  port registers     1313    205.1    232.9    300.2     95.1     67.3     (fast)
+
+153 registers arrive after 470 ps at the slow corner. The latest is behind a chain of four
+delay buffers at the decode input registers, each loaded with about 8 fF and taking 44 to
+51 ps instead of about 20::
+
+  clkbuf_2_0_0_decode_input.data_clk/Y (BUFx12f_ASAP7_75t_L)   31.6
+  clkbuf_skew_15010841/Y (BUFx2_ASAP7_75t_L)      8.5 fF       44.9
+  clkbuf_skew_46811159/Y (BUFx2_ASAP7_75t_L)      8.1 fF       50.7
+  clkbuf_skew_66011351/Y (BUFx2_ASAP7_75t_L)      8.1 fF       50.1
+  clkbuf_skew_71011401/Y (BUFx2_ASAP7_75t_L)      5.0 fF       43.9
+  clkbuf_leaf_6_decode_input.data_clk/Y (BUFx12_ASAP7_75t_L)   39.2
+
+The balancing rounds had timed the buffers where they were inserted, on top of the leaf
+buffer, before legalization spread them apart. The tree step now legalizes at the start of
+each round and takes a delay buffer back from a leaf that has overshot by more than 20 ps
+(six rounds). B3's tree is therefore not the one to route: B3 would fail sign-off's clock
+check at its port registers as well.
+
 B3: detailed routing
 ====================
 

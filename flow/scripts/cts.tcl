@@ -81,7 +81,10 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_bu
 # (placement parasitics, slow corner), which both costs hold buffers and puts port registers
 # outside sign-off's window of 62.5 ps around the mean. The late leaves are left as they are, and
 # every leaf more than 12 ps earlier than the first round's mean plus 20 ps gets one BUFx2 ahead
-# of its buffer in each of five rounds, each timed afresh. Moving late leaves up the tree instead
+# of its buffer in each of six rounds; a leaf more than 20 ps late loses a delay buffer of an
+# earlier round. Each round legalizes first and is timed afresh: timed before legalization, as
+# in B3, chains of these buffers were spread up to 40 um apart by the legalizer and came out
+# twice as slow, leaving 153 registers over 470 ps. Moving late leaves up the tree instead
 # loaded the upper nets and made other leaves later still (up to 122 ps late in a trial).
 set_propagated_clock [all_clocks]
 proc leaf_groups {} {
@@ -113,13 +116,16 @@ proc pins_mean {pins} {
 }
 set skew_index 0
 set groups [leaf_groups]
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
+  # Legalize first, so that each round times the delay buffers where they will stay
+  detailed_placement
   estimate_parasitics -placement
   set all_pins {}
   foreach group $groups { lappend all_pins {*}[lindex $group 2] }
   set mean [pins_mean $all_pins]
   if {$round == 1} { set target [expr {$mean + 20.0}] }
   set delayed 0
+  set removed 0
   set low 0.0
   set high 0.0
   foreach group $groups {
@@ -127,6 +133,25 @@ for {set round 1} {$round <= 5} {incr round} {
     set error [expr {[pins_mean $pins] - $target}]
     set low [expr {min($low, $error)}]
     set high [expr {max($high, $error)}]
+    if {$error > 20.0} {
+      # Take back a delay buffer of an earlier round where the leaf has overshot
+      set input_net [[$driver findITerm A] getNet]
+      set skew_buffer NULL
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_skew_* [[$iterm getInst] getName]]} {
+          set skew_buffer [$iterm getInst]
+        }
+      }
+      if {$skew_buffer ne "NULL"} {
+        set upstream [[$skew_buffer findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $upstream
+        odb::dbInst_destroy $skew_buffer
+        odb::dbNet_destroy $input_net
+        incr removed
+      }
+      continue
+    }
     if {$error >= -12.0} continue
     lassign [$driver getLocation] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] \
@@ -136,9 +161,10 @@ for {set round 1} {$round <= 5} {incr round} {
     incr skew_index
     incr delayed
   }
-  puts [format "cts: leaf balance round %d: register mean %.1f ps, leaves %+.1f to %+.1f ps from %.1f; %d delayed" \
-    $round $mean $low $high $target $delayed]
+  puts [format "cts: leaf balance round %d: register mean %.1f ps, leaves %+.1f to %+.1f ps from %.1f; %d delayed, %d taken back" \
+    $round $mean $low $high $target $delayed $removed]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Hang the macros on the register tree
