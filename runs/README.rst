@@ -24,7 +24,9 @@ P4      bed6943      placement     +125.7 / 0            not run        0 (trial
 B2 CTS  bed6943      clock tree    +25.6 / 0             +4.5 fast      not run       not run  not read  60,187        not read  backend_second_pass
 B2 GR   bed6943      global route  +6.0 / 0              +1.6 fast      0             not run  not read  about 60,210  not read  backend_second_pass
 B3 CTS  bed6943      clock tree    +42.4 / 0             -40.9 fast     not run       not run  not read  61,466        not read  backend_second_pass
-B3 GR   bed6943      global route  +8.6 / 0              +1.3 fast      0             not run  not read  about 61,490  not read  backend_second_pass
+B3 GR   bed6943      global route  +8.6 / 0              +1.3 fast      0             not run  not read  not read      not read  backend_second_pass
+B4 CTS  bed6943      clock tree    +5.3 / 0              -13.0 fast     not run       not run  not read  61,618        not read  backend_second_pass
+B4 GR   bed6943      global route  -3.6 / -5.1           -5.4 fast      0             not run  not read  not read      not read  backend_second_pass
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the

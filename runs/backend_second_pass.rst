@@ -128,6 +128,37 @@ each round and takes a delay buffer back from a leaf that has overshot by more t
 (six rounds). B3's tree is therefore not the one to route: B3 would fail sign-off's clock
 check at its port registers as well.
 
+B4: legalized balancing
+=======================
+
+B4 (own folder, 6 threads) rebuilt the tree from B3's placement with the legalizing rounds::
+
+  cts: leaf balance round 6: register mean 432.5 ps, leaves -12.0 to +27.5 ps from 430.7; 0 delayed, 0 taken back
+  cts: gated registers   5358  min  404.6  p10  422.9  mean  433.0  p90  444.5  max  459.6
+  cts: free registers     136  min  423.5  p10  429.1  mean  441.4  p90  452.3  max  460.3
+
+================================  ===========  ===========
+Figure                            B3           B4
+================================  ===========  ===========
+Hold buffers at the tree          5,551        5,721
+Cells after the tree              61,466       61,618
+Setup WNS slow, tree end          +42.4        +5.3
+Setup WNS / TNS slow, global rt.  +8.6 / 0     -3.6 / -5.1
+Hold WNS / TNS fast, global rt.   +1.3 / 0     -5.4 / -13.1
+Overflow                          0            0 (36.0%)
+Slew misses, global route         19           10
+Latest register, slow (report)    542.6        496.8
+Port registers from mean, slow    142.1        102.1
+Port registers from mean, fast    67.3         48.1
+================================  ===========  ===========
+
+The clock report on B4's global-route database still finds port registers up to 102 ps after
+the mean at the slow corner (348.4 to 496.8 ps about 394.7), against 459.6 ps at most when the
+tree step timed them. The 5,721 hold buffers and the legalization after them come after the
+balancing and move the delay buffers again. The next tree fixes the clock cells in place
+once they are balanced, and balances again after hold repair. B4's small setup and hold
+misses at global route are for the ECO stage.
+
 B3: detailed routing
 ====================
 
