@@ -27,6 +27,8 @@ B3 CTS  bed6943      clock tree    +42.4 / 0             -40.9 fast     not run 
 B3 GR   bed6943      global route  +8.6 / 0              +1.3 fast      0             not run  not read  not read      not read  backend_second_pass
 B4 CTS  bed6943      clock tree    +5.3 / 0              -13.0 fast     not run       not run  not read  61,618        not read  backend_second_pass
 B4 GR   bed6943      global route  -3.6 / -5.1           -5.4 fast      0             not run  not read  not read      not read  backend_second_pass
+B5 CTS  bed6943      clock tree    +8.7 / 0              +1.0 fast      not run       not run  not read  61,618        not read  backend_second_pass
+B5 GR   bed6943      global route  +8.2 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_second_pass
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the

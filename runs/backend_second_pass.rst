@@ -125,7 +125,7 @@ delay buffers at the decode input registers, each loaded with about 8 fF and tak
 The balancing rounds had timed the buffers where they were inserted, on top of the leaf
 buffer, before legalization spread them apart. The tree step now legalizes at the start of
 each round and takes a delay buffer back from a leaf that has overshot by more than 20 ps
-(six rounds). B3's tree is therefore not the one to route: B3 would fail sign-off's clock
+(six rounds, B4), and fixes the tree in place afterwards (B5). B3's tree is therefore not the one to route: B3 would fail sign-off's clock
 check at its port registers as well.
 
 B4: legalized balancing
@@ -158,6 +158,39 @@ tree step timed them. The 5,721 hold buffers and the legalization after them com
 balancing and move the delay buffers again. The next tree fixes the clock cells in place
 once they are balanced, and balances again after hold repair. B4's small setup and hold
 misses at global route are for the ECO stage.
+
+B5: the tree fixed in place
+===========================
+
+B5 (own folder, 8 threads) makes every cell that drives a clock net FIRM once the tree is
+balanced, legalized and the macros are hung (2,076 cells), so that hold repair and the
+legalizations after it place their cells around the tree. Up to hold repair it repeats B4
+exactly (the same figures with 8 threads as with 6).
+
+================================  ===========  ===========
+Figure                            B4           B5
+================================  ===========  ===========
+Setup WNS slow, tree end          +5.3         +8.7
+Hold WNS fast, tree end           -13.0        +1.0
+Setup WNS / TNS slow, global rt.  -3.6 / -5.1  +8.2 / 0
+Hold WNS / TNS fast, global rt.   -5.4 / -13.1 +0.2 / 0
+Overflow                          0            0 (35.6%)
+Slew misses, global route         10           5
+================================  ===========  ===========
+
+``scripts/clock_report.tcl`` on B5's global-route database::
+
+  clock pins        count earliest     mean   latest     skew from mean
+  registers          5494    335.4    386.5    448.3    112.9     61.8     (slow)
+  port registers     1313    340.2    380.5    442.0    101.8     61.5     (slow)
+  registers          5494    200.7    227.5    272.4     71.7     44.9     (fast)
+  port registers     1313    201.5    223.3    262.7     61.2     39.4     (fast)
+
+Against the registers' mean, the port registers lie from 46.3 ps before it to 55.5 ps after it
+at the slow corner, and from 26.0 ps before to 35.2 ps after at the fast corner. That is inside
+sign-off's 62.5 ps with placement parasitics, but with under 7 ps to spare at the slow corner.
+Sign-off measures this on extracted wires, which no run has reached yet. B5 is the global route
+that the next detailed route starts from.
 
 B3: detailed routing
 ====================

@@ -322,8 +322,23 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets
 
-# Legalize the tree
+# Legalize the tree, then fix it in place
+# In B4 the legalizations after hold repair moved the balanced delay buffers again (port
+# registers 102 ps after the mean at global route, against 460 ps at most here). Every cell that
+# drives a clock net is therefore FIRM from here on.
 detailed_placement
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+      break
+    }
+  }
+}
+puts "cts: $fixed clock cells fixed in place"
 
 # Time the built tree
 # The SDC sets the port budgets from the registers' mean clock arrival once the tree is built.

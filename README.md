@@ -7,7 +7,7 @@ retire, and hands renamed groups to dispatch under credit flow control. It is on
 `rename`, on one clock, `core_clk`, at 800 MHz (1.25 ns) in ASAP7 at the SS corner, with 21 SRAM
 macros in an L-shaped outline whose northeast notch holds the branch-resolution unit.
 
-![Run B4 after global routing: placement density over the L-shaped core, macros in outline](runs/b4_global_route.png)
+![Run B5 after global routing: placement density over the L-shaped core, macros in outline](runs/b5_global_route.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst)
@@ -22,12 +22,13 @@ core from the frozen RTL's placed database (P4, 12,908 um2). This pass still use
 outline (186.57 um square, notch 74.63 by 74.52 um, 46.7%).
 
 The frozen RTL has been taken through scan stitching, the clock tree and global routing (runs B2
-to B4, [runs/backend_second_pass.rst](runs/backend_second_pass.rst)). It is not routed in detail:
+to B5, [runs/backend_second_pass.rst](runs/backend_second_pass.rst)). It is not routed in detail:
 the detailed router's first pass over B3 took 101 minutes and left 71,734 markers, most of them
-on M2, and its second pass had not ended when the work stopped. B3's tree was also found too
-wide once legalized (port registers up to 142 ps after the mean at the slow corner); B4 legalizes
-inside its balancing rounds and comes to 102 ps, still over sign-off's 62.5 ps, because hold
-repair after the balancing moves the delay buffers again. There is therefore no
+on M2, and its second pass was stopped at 40% once B3's tree was found too wide (port registers
+up to 142 ps after the mean at the slow corner, once legalized). B4 legalizes inside the tree's
+balancing rounds, and B5 also fixes the tree in place before hold repair: B5's port registers
+lie within 55.5 ps of the registers' mean at the slow corner (placement parasitics), and B5's
+global route is the start of the next detailed route. There is therefore no
 routed database, GDS, complete sign-off run, hand-off views or `make signoff` wall time yet.
 A trial global route that halved M2's capacity moved a third of M2's wire up but cost 125 ps of
 setup before repair, and repair did not converge, so it was not kept.
@@ -41,13 +42,13 @@ on the frozen RTL.
 | Decode to dispatch | at most 7 cycles | 6 | bench test=latency, bed6943 |
 | Flush to first renamed group | at most 9 cycles | 8 | bench test=flush, bed6943 |
 | Setup at SS, placed, ideal clocks | about -62 ps or better at this stage | +125.7 ps WNS, 0 TNS | P4, RTL bed6943 |
-| Setup at SS, global route, propagated clocks | 0 or better | -3.6 ps WNS, -5.1 ps TNS (B3: +8.6, 0) | B4 GR, flow d9203c6 |
-| Hold at FF, global route | 0 or better | -5.4 ps WNS, -13.1 ps TNS (B3: +1.3) | B4 GR |
-| Port registers' clock arrival from the mean, slow / fast | within 62.5 ps (5% of the period) | 102.1 / 48.1 ps (B3: 142.1 / 67.3) | B4 GR, `scripts/clock_report.tcl` |
-| Cells | about 50,000 | 53,498 synthesized, 54,020 placed, 61,618 after the tree | S5, P4, B4 |
+| Setup at SS, global route, propagated clocks | 0 or better | +8.2 ps WNS, 0 TNS | B5 GR, flow of this commit |
+| Hold at FF, global route | 0 or better | +0.2 ps WNS, 0 TNS | B5 GR |
+| Port registers' clock arrival from the registers' mean, slow / fast | within 62.5 ps (5% of the period) | -46.3 to +55.5 / -26.0 to +35.2 ps, placement parasitics (B3: up to +142) | B5 GR, `scripts/clock_report.tcl` |
+| Cells | about 50,000 | 53,498 synthesized, 54,020 placed, 61,618 after the tree | S5, P4, B5 |
 | Utilization over the L-shaped core | 46% at RTL freeze | 46.7% on the trial outline; 46.0% on the stated outline | P4 |
-| SLVT share | at most 32% of cells | 16.8% placed, 14.7% after the tree (own scripts) | P4, B4 |
-| Hold buffers | as few as the tree allows | 5,721 (B1: 9,068, B2: 4,999) | B4 CTS |
+| SLVT share | at most 32% of cells | 16.8% placed, 14.7% after the tree (own scripts) | P4, B5 |
+| Hold buffers | as few as the tree allows | 5,721 (B1: 9,068, B2: 4,999) | B5 CTS |
 | IR drop, DRC, LVS, antennas, power | per the limits | not yet run on a routed database | |
 
 `FIRST_HALF_LANES` is 5: of 4, 5 and 6 lanes it gives the fewest cells (runs S2 to S4 in
@@ -81,7 +82,7 @@ placement so that the keep-out check is made on a legal placement.
 Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
 counters; it is listed under [[allow]] in `signoff/rename.toml`, and the structure check passes
 with it. The clock tree's leaf delay buffers lengthen each leaf's own clock path, which on-chip
-variation charges to hold (5,721 hold buffers in B4 against 4,999 in B2). The testbench does not run in Icarus 13, which
+variation charges to hold (5,721 hold buffers in B5 against 4,999 in B2). The testbench does not run in Icarus 13, which
 crashes on its constructs, so the four-state run has a bench of its own.
 
 ## Use
