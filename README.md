@@ -42,7 +42,7 @@ on the frozen RTL.
 | Decode to dispatch | at most 7 cycles | 6 | bench test=latency, bed6943 |
 | Flush to first renamed group | at most 9 cycles | 8 | bench test=flush, bed6943 |
 | Setup at SS, placed, ideal clocks | about -62 ps or better at this stage | +125.7 ps WNS, 0 TNS | P4, RTL bed6943 |
-| Setup at SS, global route, propagated clocks | 0 or better | +8.2 ps WNS, 0 TNS | B5 GR, flow of this commit |
+| Setup at SS, global route, propagated clocks | 0 or better | +8.2 ps WNS, 0 TNS | B5 GR, flow e546047 |
 | Hold at FF, global route | 0 or better | +0.2 ps WNS, 0 TNS | B5 GR |
 | Port registers' clock arrival from the registers' mean, slow / fast | within 62.5 ps (5% of the period) | -46.3 to +55.5 / -26.0 to +35.2 ps, placement parasitics (B3: up to +142) | B5 GR, `scripts/clock_report.tcl` |
 | Cells | about 50,000 | 53,498 synthesized, 54,020 placed, 61,618 after the tree | S5, P4, B5 |
