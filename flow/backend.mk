@@ -37,7 +37,9 @@ KEY_FILES_backend_place = flow/scripts/place.tcl flow/constraints/rename.sdc
 KEY_FILES_cts = flow/scripts/cts.tcl flow/constraints/rename.sdc
 KEY_FILES_route_global = flow/scripts/route.tcl
 KEY_FILES_route = flow/scripts/route.tcl
+KEY_SETTINGS_route = $(ROUTE_END_ITER)
 KEY_FILES_eco = flow/scripts/eco.tcl flow/constraints/rename.sdc
+KEY_SETTINGS_eco = $(ROUTE_END_ITER)
 KEY_FILES_finish = flow/scripts/finish.tcl
 
 $(BACKEND_STAMPS)/stitch.key: $(STAMPS)/place.key
@@ -74,11 +76,13 @@ $(BACKEND_BUILD)/5_1_grt.odb: $(BACKEND_STAMPS)/route_global.key | $(BACKEND_BUI
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,route.tcl) RUN_LOG_NAME_STEM=5_1_grt ROUTE_STEP=global
 
 $(BACKEND_BUILD)/5_route.odb: $(BACKEND_STAMPS)/route.key | $(BACKEND_BUILD)/5_1_grt.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,route.tcl) RUN_LOG_NAME_STEM=5_route ROUTE_STEP=detailed
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,route.tcl) RUN_LOG_NAME_STEM=5_route ROUTE_STEP=detailed \
+		ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Timing ECO on the routed database
 $(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.key | $(BACKEND_BUILD)/5_route.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
+		ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Final database, netlist and parasitics
 $(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_3_eco.odb

@@ -31,7 +31,13 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Floorplan and placement
-export PLACE_DENSITY = 0.60
+# The placer's target density is kept near the mean over the rows' free area, and each cell keeps
+# one free site on either side in placement and in every later legalization, because the detailed
+# router left tens of thousands of M2 markers where cells stood at 60 to 90% density, in front of
+# the macros' pin edges (runs/backend_third_pass.rst).
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 

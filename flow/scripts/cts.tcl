@@ -2,6 +2,9 @@
 
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/3_place.odb
+# Every legalization keeps a free site on either side of each cell, as placement did.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 

@@ -5,6 +5,9 @@
 # again. With nothing to repair the database is written unchanged.
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_route.odb
+# Every legalization keeps a free site on either side of each cell, as placement did.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
@@ -148,7 +151,12 @@ puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+# ROUTE_END_ITER, as in the routing stage, stops the router after that many passes.
+set drt_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$drt_args
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose

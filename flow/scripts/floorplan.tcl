@@ -16,9 +16,10 @@ proc microns {value} {
 
 # Size the outline
 # The outline is an L: a box of width by height minus the northeast notch, 0.4 of each. The box is
-# sized for 46% utilization over the L-shaped core from the synthesized area with scan flops and taps.
-set width 186.57
-set height 186.57
+# sized for 46% utilization over the L-shaped core from the frozen RTL's placed database (cells,
+# taps and macros), as the specification's section "RTL freeze and outline" states.
+set width 187.88
+set height 187.88
 set margin_x [expr {40 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set core_west $margin_x

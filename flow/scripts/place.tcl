@@ -79,10 +79,15 @@ if {$step eq "global"} {
   }
 
   # Place globally, timing driven
-  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
   write_db $::env(RESULTS_DIR)/3_place_gp.odb
   exit
 }
+
+# Every legalization keeps a free site on either side of each cell, as placement did.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Buffer the ports and repair slew and capacitance
 estimate_parasitics -placement

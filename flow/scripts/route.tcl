@@ -11,6 +11,9 @@ if {$step eq "global"} {
 }
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+# Every legalization keeps a free site on either side of each cell, as placement did.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Read both corners
 define_corners slow fast
@@ -125,7 +128,15 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+# A marker report is written after every pass, so that the markers' places can be read while the
+# router still runs. ROUTE_END_ITER, when given, stops the router after that many passes and keeps
+# what it has, so that a database that is not clean can still go on to extraction and sign-off.
+set drt_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
+  puts "route: the router stops after $::env(ROUTE_END_ITER) passes"
+}
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$drt_args
 
 # Fill the rows
 # Only plain filler cells are used, because decap cells placed after routing can break the spacing
