@@ -142,7 +142,8 @@ $(VIEWS_BUILD)/rename.gds: $(BACKEND_BUILD)/6_final.gds
 SIGNOFF_OUT ?= build/signoff/rename
 .PHONY: signoff own-checks
 signoff: gds
-	signoff run signoff/rename.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(NUM_CORES) \
+		--out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: $(BACKEND_BUILD)/6_final.odb

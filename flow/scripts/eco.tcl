@@ -105,10 +105,14 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
 
 # Legalize the new and resized cells
-# Every cell that was there before is held in place, so that only new and resized cells move.
+# Every cell that was there before, with its master unchanged, is held in place, so that only new
+# and resized cells move. A resized cell that stayed locked could break the one-site padding to its
+# neighbours, which check_placement refuses.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_signature $inst] && \
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -120,6 +124,37 @@ foreach inst $locked {
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved
+# A new or moved cell can also take the access points of a neighbour's pins, and the router then
+# stops (DRT-1231) on a net that was not touched. So the nets of every cell that lies within a
+# micron of a new, moved or resized cell in its own row or the rows beside it lose their wires too.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_signature $inst]} {
+    lappend changed_cells $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 1.0]
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+}
+set neighbours {}
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $by_row $r]} continue
+    foreach other [dict get $by_row $r] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + $reach >= [$box xMin] && [$other_box xMin] - $reach <= [$box xMax]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -127,36 +162,58 @@ foreach net [$block getNets] {
   set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $cells_before [$inst getName]] || \
-          [dict get $cells_before [$inst getName]] ne [cell_signature $inst]} {
+      if {[dict exists $neighbours [[$iterm getInst] getName]]} {
         set changed 1
         break
       }
     }
   }
   if {$changed} {
-    lappend touched $net
+    dict set touched $name $net
   }
 }
-foreach net $touched {
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $touched] nets to route again"
+puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $neighbours] cells beside them,\
+  [dict size $touched] nets to route again"
 
 # Route the touched nets
+# Should the router still find a pin without an access point, that pin's net loses its wires too
+# and the router runs again, up to five times; any other error stops the stage.
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# ROUTE_END_ITER, as in the routing stage, stops the router after that many passes.
+# ROUTE_END_ITER, as in the routing stage, stops the router after the pass of that number.
 set drt_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$drt_args
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$drt_args} result]
+  set messages [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+    error "eco: detailed_route failed: $result"
+  }
+  set pin [string map {"\\" ""} $pin]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed_route found no access point on $pin, whose cell is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  puts "eco: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose

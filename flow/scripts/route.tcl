@@ -129,12 +129,13 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # A marker report is written after every pass, so that the markers' places can be read while the
-# router still runs. ROUTE_END_ITER, when given, stops the router after that many passes and keeps
-# what it has, so that a database that is not clean can still go on to extraction and sign-off.
+# router still runs. ROUTE_END_ITER, when given, stops the router after the pass of that number
+# (the first pass is 0) and keeps what it has, so that a database that is not clean can still go
+# on to extraction and sign-off.
 set drt_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
-  puts "route: the router stops after $::env(ROUTE_END_ITER) passes"
+  puts "route: the router stops after pass $::env(ROUTE_END_ITER)"
 }
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$drt_args
 
