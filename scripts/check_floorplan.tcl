@@ -278,7 +278,8 @@ if {$stitched == 0} {
 } elseif {$stitched < [llength $scan_flops]} {
   result FAIL scan_chains "$stitched of [llength $scan_flops] SI pins connected"
 } else {
-  # Follow each chain from its scan_in port through QN to SI, across buffers and inverters
+  # Follow each chain from its scan_in port through QN to SI, across buffers, inverters and the
+  # hold cells that hold repair puts on the shift paths
   # A QN net also feeds functional logic, so only SI pins and scan_out ports count as chain sinks.
   proc chain_sinks {net} {
     set sinks {}
@@ -295,7 +296,7 @@ if {$stitched == 0} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend sinks [list flop $inst]
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB[1-4]xp67)} $master]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
           }
