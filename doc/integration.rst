@@ -146,10 +146,14 @@ Apply a functional reset after scan test and before functional use.
 Hand-off views
 ==============
 
-The views below are produced by the Makefile's hand-off targets. These targets
-come with the routed design and are not in the repository yet. Each view is
-delivered for the frozen design ``rename`` and for the ECO'd design
-``rename_eco``.
+The views below are produced by ``make views`` from the final database, each
+corner's Liberty model and SDC in an OpenROAD session of its own (a second
+corner loaded would lend the model its delays), from an SDC without a driving
+cell on the clock port. They have been written once, from run B6, whose route is
+not clean (one pass of the detailed router, with shorts that LVS finds) and which
+is not signed off: they serve to set up the chip's flow, not to close timing
+against. Each view will be delivered for the frozen design ``rename`` and for
+the ECO'd design ``rename_eco``.
 
 =================  ==========================================================
 View               Contents

@@ -29,9 +29,20 @@ B4 CTS  bed6943      clock tree    +5.3 / 0              -13.0 fast     not run 
 B4 GR   bed6943      global route  -3.6 / -5.1           -5.4 fast      0             not run  not read  not read      not read  backend_second_pass
 B5 CTS  bed6943      clock tree    +8.7 / 0              +1.0 fast      not run       not run  not read  61,618        not read  backend_second_pass
 B5 GR   bed6943      global route  +8.2 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_second_pass
+B5 DR   bed6943      detail route  not timed             not run        0             70,328   not read  not read      not read  backend_third_pass
+P5      bed6943      placement     +27.7 / 0             not run        not run       not run  13,044    55,368        46.5%     backend_third_pass
+B6 CTS  bed6943      clock tree    +0.9 / 0              -8.9 fast      not run       not run  not read  not read      not read  backend_third_pass
+B6 GR   bed6943      global route  +6.0 / 0              +0.2 fast      0             not run  not read  63,465        not read  backend_third_pass
+B6 DR   bed6943      detail route  -24.0 / -174.7        -4.6 fast      0             53,613   not read  63,465        not read  backend_third_pass
+B6 SO   bed6943      sign-off      -24.0 / -174.7        -4.6 FF        0             fail     14,033    63,465        50.0%     backend_third_pass
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
 L-shaped core for P3. Cells count standard cells and macros; P3's count excludes the 2,785 taps.
 Overflow for P3 is that of a global route that is run for the congestion report and not kept.
 S3 and S4 differ from S2 only in FIRST_HALF_LANES (4 and 6).
+P5 is B6's placement. DR rows (detail route) are one pass of the detailed router (``ROUTE_END_ITER=0``); DRC
+there is the router's own marker count, and B6 DR's slack is OpenROAD's own extraction in the
+finishing stage. B5 DR's database was not kept: its second pass had begun when it was stopped.
+B6 SO is the whole sign-off run; its DRC column reads fail for the deck, the router's rules and
+LVS, and its area is cells, taps and macros over the L from ``scripts/check_floorplan.tcl``.

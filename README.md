@@ -7,7 +7,7 @@ retire, and hands renamed groups to dispatch under credit flow control. It is on
 `rename`, on one clock, `core_clk`, at 800 MHz (1.25 ns) in ASAP7 at the SS corner, with 21 SRAM
 macros in an L-shaped outline whose northeast notch holds the branch-resolution unit.
 
-![Run B5 after global routing: placement density over the L-shaped core, macros in outline](runs/b5_global_route.png)
+![Run B6, routed: placement density over the L-shaped core, macros in outline](runs/b6_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst)
@@ -15,41 +15,65 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen at bed6943, and the outline for the next layout pass is stated in the
-specification (section RTL freeze and outline): a die box of 187.866 by 187.92 um
-(die_area_um2 35,304) with a 75.114 by 75.06 um northeast notch, for 46.0% over the L-shaped
-core from the frozen RTL's placed database (P4, 12,908 um2). This pass still uses the trial
-outline (186.57 um square, notch 74.63 by 74.52 um, 46.7%).
+The RTL is frozen at bed6943. The outline stated at RTL freeze (specification, section RTL freeze
+and outline: a die box of 187.866 by 187.92 um, die_area_um2 35,304, with a 75.114 by 75.06 um
+northeast notch) is the one the flow now builds.
 
-The frozen RTL has been taken through scan stitching, the clock tree and global routing (runs B2
-to B5, [runs/backend_second_pass.rst](runs/backend_second_pass.rst)). It is not routed in detail:
-the detailed router's first pass over B3 took 101 minutes and left 71,734 markers, most of them
-on M2, and its second pass was stopped at 40% once B3's tree was found too wide (port registers
-up to 142 ps after the mean at the slow corner, once legalized). B4 legalizes inside the tree's
-balancing rounds, and B5 also fixes the tree in place before hold repair: B5's port registers
-lie within 55.5 ps of the registers' mean at the slow corner (placement parasitics), and B5's
-global route is the start of the next detailed route. There is therefore no
-routed database, GDS, complete sign-off run, hand-off views or `make signoff` wall time yet.
-A trial global route that halved M2's capacity moved a third of M2's wire up but cost 125 ps of
-setup before repair, and repair did not converge, so it was not kept.
-Sign-off's logic checks (size, structure, equiv, rtl, crossings, gatesim) pass on B3's
-global-route netlist, and the function checks (lock, design, bench, coverage, mutants, faults)
-on the frozen RTL.
+**The design is routed but not signed off.** Run B6 (flow fa0b6e7; [runs/backend_third_pass.rst](runs/backend_third_pass.rst))
+went from the frozen RTL through scan, the clock tree, global routing, one pass of the detailed
+router, extraction and GDS, and then through the whole `signoff run signoff/rename.toml` (both
+modes, slow, typical and fast corners): **SIGNOFF FAIL** with no pending list, 22 checks passed
+and 7 failed; every failed item is now in `signoff/pending`, and the run again with that list is
+recorded below. The figures of that run are in [runs/signoff.csv](runs/signoff.csv). What fails, and why:
+
+- **Routing, DRC and LVS.** The detailed router needs hours of passes at this design's congestion
+  (B3's second pass took 2.5 hours), so B6 was routed with one pass and carries 53,613 router
+  markers, 1,791 shorts that LVS traces (one joins VDD and VSS), and 3,307 judged DRC markers in
+  the 73 windows the deck drew, 96% of them at a router marker. Spreading the placement
+  (density 0.50, one free site beside each cell) took the first pass's markers from 70,328 (B5)
+  to 53,613. The supply grid's 7,236 via stacks from the M2 rails to the M9 straps draw markers
+  on M3 and M6; most of M2's are at the cells' pins.
+- **IR drop:** 6.5% on VDD and 10.5% on VSS (limit 3%), worst at the top row of queue macros.
+  The grid is to be rebuilt with straps between M2 and M9.
+- **Timing:** setup -24.0 ps at SS (19 endpoints), hold -2.7 ps at TT and -4.6 ps at FF, and 163
+  slew misses at SS. The ECO stage repaired all three on B6 (to +5.5 ps setup, +5.2 ps hold), but
+  its router pass over the dirty database ran as long as the route itself and was stopped, so
+  the final database is the routed one without the ECO.
+- **Clock slew:** 373 register clock pins over 60 ps at TT (worst 184 ps); not yet diagnosed.
+
+Passed on B6: lock, design, bench, coverage, mutants, gatesim (synthesized and final netlists),
+size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, power
+(127 mW on the workload at TT), sdc, constrained, exceptions, goals, faults; antenna is N/A
+(the kit has no antenna rules). Port registers' clock arrivals lie within 60.4 ps of their mean
+at SS (limit 62.5 ps). The project's own checks on B6's final database pass: floorplan targets
+and chains, the clock report, the scan shift of all 16 chains on the final netlist, and the
+four-state run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 10 uops per cycle | 10.0 (`FIGURE uops_per_cycle`) | bench test=workload, bed6943 |
-| Decode to dispatch | at most 7 cycles | 6 | bench test=latency, bed6943 |
-| Flush to first renamed group | at most 9 cycles | 8 | bench test=flush, bed6943 |
-| Setup at SS, placed, ideal clocks | about -62 ps or better at this stage | +125.7 ps WNS, 0 TNS | P4, RTL bed6943 |
-| Setup at SS, global route, propagated clocks | 0 or better | +8.2 ps WNS, 0 TNS | B5 GR, flow e546047 |
-| Hold at FF, global route | 0 or better | +0.2 ps WNS, 0 TNS | B5 GR |
-| Port registers' clock arrival from the registers' mean, slow / fast | within 62.5 ps (5% of the period) | -46.3 to +55.5 / -26.0 to +35.2 ps, placement parasitics (B3: up to +142) | B5 GR, `scripts/clock_report.tcl` |
-| Cells | about 50,000 | 53,498 synthesized, 54,020 placed, 61,618 after the tree | S5, P4, B5 |
-| Utilization over the L-shaped core | 46% at RTL freeze | 46.7% on the trial outline; 46.0% on the stated outline | P4 |
-| SLVT share | at most 32% of cells | 16.8% placed, 14.7% after the tree (own scripts) | P4, B5 |
-| Hold buffers | as few as the tree allows | 5,721 (B1: 9,068, B2: 4,999) | B5 CTS |
-| IR drop, DRC, LVS, antennas, power | per the limits | not yet run on a routed database | |
+| Throughput | 10 uops per cycle | 10.0 (`FIGURE uops_per_cycle`) | sign-off bench on B6, RTL bed6943 |
+| Decode to dispatch | at most 7 cycles | 6 | same |
+| Flush to first renamed group | at most 9 cycles | 8 | same |
+| Setup at SS, routed | 0 or better | **-24.0 ps WNS, -174.7 ps TNS (miss)** | sign-off on B6, flow fa0b6e7 |
+| Hold at FF / TT, routed | 0 or better | **-4.6 / -2.7 ps (miss)** | sign-off on B6 |
+| Setup at SS, global route | 0 or better | +6.0 ps WNS, 0 TNS | B6 GR, flow f0d93b3 |
+| Port registers' clock arrival from their mean | within 62.5 ps (5% of the period) | 60.4 ps at SS (sign-off); 52.4 ps at SS and 52.3 at FF (`scripts/clock_report.tcl`, extracted) | B6 final |
+| Clock slew at TT | at most 60 ps | **184.4 ps (miss, 373 pins)** | sign-off on B6 |
+| Slew at SS | at most 320 ps | **392 ps (miss, 163 pins)** | sign-off on B6 |
+| IR drop, bumps as sources | at most 3% per rail | **VDD 6.5%, VSS 10.5% (miss)** | sign-off on B6 |
+| DRC, routing, LVS | clean | **fail: 53,613 router markers, 1,791 shorts** | sign-off on B6 |
+| Power | (reported) | 127 mW at TT on the workload | sign-off on B6 |
+| Cells | about 50,000 | 53,477 synthesized; 63,465 placed and routed (9,077 SLVT) | sign-off on B6 |
+| Die area (bounding box) | 35,304 um2 as stated at RTL freeze | 35,303.8 um2 (187.866 x 187.92 um) | sign-off on B6 |
+| Utilization over the L-shaped core | 46% at RTL freeze | 46.5% placed; 50.0% routed (own script) | B6 |
+| SLVT share | at most 32% of cells | 14.3% (own script) | B6 final |
+| Wire length | (reported) | 959,045 um | sign-off on B6 |
+
+`make signoff` (clean checkout to GDS, then every check) has not been timed: with the router's
+default of passes until clean, it would not end at this congestion. B6's stages took, on 6 to 14
+threads: floorplan to global placement 12 min, stitch and detailed placement 3 min, tree 16 min,
+global route 8 min, one router pass 45 min (14 threads), extraction and GDS 5 min, and the
+sign-off run 36 min (`-j 14`).
 
 `FIRST_HALF_LANES` is 5: of 4, 5 and 6 lanes it gives the fewest cells (runs S2 to S4 in
 [runs/half_lanes.rst](runs/half_lanes.rst)). All three are 7 to 8% above the 50,000-cell estimate.
@@ -82,7 +106,10 @@ placement so that the keep-out check is made on a legal placement.
 Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
 counters; it is listed under [[allow]] in `signoff/rename.toml`, and the structure check passes
 with it. The clock tree's leaf delay buffers lengthen each leaf's own clock path, which on-chip
-variation charges to hold (5,721 hold buffers in B5 against 4,999 in B2). The testbench does not run in Icarus 13, which
+variation charges to hold (6,213 hold cells in B6, 5,725 in B5, against 4,999 hold buffers in
+B2). In B6 the macros hang later on the tree than the registers (405 to 558 ps against a mean of
+413 ps at the tree step), which costs hold buffers at their write-data pins. The ECO stage has
+not yet run to its end on a routed database. The testbench does not run in Icarus 13, which
 crashes on its constructs, so the four-state run has a bench of its own.
 
 ## Use
@@ -94,7 +121,10 @@ The test command is `make ci` (run by `.ci/run`). `make place` builds the flow t
 
 The back end (`flow/backend.mk`, not in CI) goes on in `build/backend/` (another folder with
 `BACKEND_BUILD=...`): `make scan-stitch backend-place cts route-global route eco finish gds`.
-Each stage runs a copy of its script taken when it starts.
+Each stage runs a copy of its script taken when it starts. `ROUTE_END_ITER=N` stops the detailed
+router (in the routing and ECO stages) after its pass N, counted from 0, and keeps a database that
+may not be clean; B6 was built with `ROUTE_END_ITER=0`, its ECO stage stopped by hand and its
+`5_3_eco.odb` copied from `5_route.odb`, as runs/backend_third_pass.rst records.
 
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs
   `signoff run signoff/rename.toml` (every check, both modes, both corners) and then
