@@ -156,13 +156,21 @@ flush replay's select logic into a map entry: 1,156 ps of data path after a cloc
   TT and -4.6 ps at FF, in both modes. Output setup +14.8 ps. Hold at SS +0.1 ps.
 - clocks: 373 of 5,494 register clock pins over 60 ps of slew at TT (worst 184.4 ps). Port
   registers lie within 60.4 ps of their mean at SS (limit 62.5 ps).
+  A short script on B6's final database found 87 of 2,044 clock nets with a load over 50 um
+  (Manhattan) from their driver and 27 over 100 um. The worst pin's leaf net
+  (``clknet_4_14__leaf_core_clk_regs``: 14 free-running registers near (155, 86) um, 29 fF of
+  wire) is driven from (76, 26) um, and the registers behind several clock gates (stage one's
+  lanes 3, 4 and 9) spread over more than 110 um, so their subtrees are long.
 - electrical: 163 pins over 320 ps of slew at SS (worst 392 ps).
 - Passed: lock, design, bench, coverage (lines 100%, branches 98.3%), mutants (96.7% and 85%),
   gatesim, size, equiv, rtl (5 of 20,021 compare points on random cycles), structure,
   crossings, placement, macros, grid, parasitics, corners, power (127 mW at TT), sdc,
   constrained, exceptions, goals, faults.
 
-Every failed item is in ``signoff/pending`` with its figure and cause.
+Every failed item is in ``signoff/pending`` with its figure and cause. The same command run
+again with that list (``-j 12``, 22 min 19 s) gave the same figures and ended::
+
+  SIGNOFF OPEN rename (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
 The project's own checks on B6's final database:
 
@@ -179,4 +187,4 @@ for each corner in a session of its own the Liberty model, the SDC as read and t
 
 What the next pass changes, in order: the supply grid (straps between M2 and M9, for the IR drop
 and the via stacks), the router's pin access on M2, more router passes, then the ECO stage on a
-clean route, and the macros' place on the clock tree.
+clean route, the clock tree's leaves near their registers, and the macros' place on the tree.

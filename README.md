@@ -22,9 +22,12 @@ northeast notch) is the one the flow now builds.
 **The design is routed but not signed off.** Run B6 (flow fa0b6e7; [runs/backend_third_pass.rst](runs/backend_third_pass.rst))
 went from the frozen RTL through scan, the clock tree, global routing, one pass of the detailed
 router, extraction and GDS, and then through the whole `signoff run signoff/rename.toml` (both
-modes, slow, typical and fast corners): **SIGNOFF FAIL** with no pending list, 22 checks passed
-and 7 failed; every failed item is now in `signoff/pending`, and the run again with that list is
-recorded below. The figures of that run are in [runs/signoff.csv](runs/signoff.csv). What fails, and why:
+modes, slow, typical and fast corners). The first run, with no pending list, ended SIGNOFF FAIL
+(22 checks passed, 7 failed). Every failed item is now in `signoff/pending` with its figure and
+cause, and the second run, on the same database with that list, ends
+**SIGNOFF OPEN rename (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
+electrical** (22 min 19 s with `-j 12`). Its figures, equal to the first run's, are in
+[runs/signoff.csv](runs/signoff.csv). What is open, and why:
 
 - **Routing, DRC and LVS.** The detailed router needs hours of passes at this design's congestion
   (B3's second pass took 2.5 hours), so B6 was routed with one pass and carries 53,613 router
@@ -39,7 +42,8 @@ recorded below. The figures of that run are in [runs/signoff.csv](runs/signoff.c
   slew misses at SS. The ECO stage repaired all three on B6 (to +5.5 ps setup, +5.2 ps hold), but
   its router pass over the dirty database ran as long as the route itself and was stopped, so
   the final database is the routed one without the ECO.
-- **Clock slew:** 373 register clock pins over 60 ps at TT (worst 184 ps); not yet diagnosed.
+- **Clock slew:** 373 register clock pins over 60 ps at TT (worst 184 ps). 87 of 2,044 clock nets
+  reach a load over 50 um from their driver (up to 145 um); B5 was not measured this way.
 
 Passed on B6: lock, design, bench, coverage, mutants, gatesim (synthesized and final netlists),
 size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, power
