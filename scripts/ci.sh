@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores="${NUM_CORES:-8}"
+# The kit's models are found under the flow, at the Makefile's default place unless set
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 passed=0
 failed=0
 
