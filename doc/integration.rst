@@ -5,9 +5,9 @@ Seacoast-REN integration notes
 Seacoast-REN is the ten-wide register rename block of the server core, one per
 core. It is a flat hard block with an L-shaped outline. The branch-resolution
 unit of the core is placed in its northeast notch, decode to the north and
-dispatch to the south. The RTL is frozen. The outline for the next layout pass
-is stated in the specification (section RTL freeze and outline); the pin
-positions follow it. The design is specified in the Seacoast-REN register rename specification and its ports in
+dispatch to the south. The RTL is frozen. The outline is stated in the
+specification (section RTL freeze and outline), and the layout (run B6 on) and
+its pin positions follow it. The design is specified in the Seacoast-REN register rename specification and its ports in
 the Seacoast-REN interface.
 
 What you must connect

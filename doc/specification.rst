@@ -421,8 +421,8 @@ enable of every clock gate, which opens all gates during shift.
 Floorplan
 =========
 
-The RTL is frozen (see RTL freeze and outline below), and the outline for the
-next layout pass is fixed from the frozen RTL's placed area at 46% utilization.
+The RTL is frozen (see RTL freeze and outline below), and the outline is fixed
+from the frozen RTL's placed area at 46% utilization.
 
 Outline
 -------
@@ -636,8 +636,9 @@ L-shaped core area         28,061 um2, 46.0% utilization
 =========================  ==========================================
 
 The floorplan script reaches this outline with a box setting of 187.88 um. The
-first full layout pass (runs P4 and B2) was made on the trial outline, 186.57 um
-square with a notch of 74.63 by 74.52 um, at 46.7%.
+first layout passes (runs P4 and B2 to B5) were made on the trial outline,
+186.57 um square with a notch of 74.63 by 74.52 um, at 46.7%; run B6 and later
+runs use the outline above.
 
 Timing budgets
 --------------
