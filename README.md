@@ -19,7 +19,7 @@ The RTL is frozen at bed6943. The outline stated at RTL freeze (specification, s
 and outline: a die box of 187.866 by 187.92 um, die_area_um2 35,304, with a 75.114 by 75.06 um
 northeast notch) is the one the flow now builds.
 
-**The design is routed but not signed off.** Run B6 (flow fa0b6e7; [runs/backend_third_pass.rst](runs/backend_third_pass.rst))
+**The design is routed but not signed off.** Run B6 (flow f0d93b3, with the ECO stage of fa0b6e7; [runs/backend_third_pass.rst](runs/backend_third_pass.rst))
 went from the frozen RTL through scan, the clock tree, global routing, one pass of the detailed
 router, extraction and GDS, and then through the whole `signoff run signoff/rename.toml` (both
 modes, slow, typical and fast corners). The first run, with no pending list, ended SIGNOFF FAIL
@@ -39,9 +39,9 @@ electrical** (22 min 19 s with `-j 12`). Its figures, equal to the first run's, 
 - **IR drop:** 6.5% on VDD and 10.5% on VSS (limit 3%), worst at the top row of queue macros.
   The grid is to be rebuilt with straps between M2 and M9.
 - **Timing:** setup -24.0 ps at SS (19 endpoints), hold -2.7 ps at TT and -4.6 ps at FF, and 163
-  slew misses at SS. The ECO stage repaired all three on B6 (to +5.5 ps setup, +5.2 ps hold), but
-  its router pass over the dirty database ran as long as the route itself and was stopped, so
-  the final database is the routed one without the ECO.
+  slew misses at SS. On B6 the ECO stage's repair reached +5.5 ps of setup and +5.2 ps of hold in
+  its own timing, before routing, but its router pass over the dirty database ran as long as the
+  route itself and was stopped, so the final database is the routed one without the ECO.
 - **Clock slew:** 373 register clock pins over 60 ps at TT (worst 184 ps). 87 of 2,044 clock nets
   reach a load over 50 um from their driver (up to 145 um); B5 was not measured this way.
 
