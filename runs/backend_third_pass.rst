@@ -126,6 +126,15 @@ resized cells in all.
   route. It was stopped, so that the sign-off run could start. B6's final database is its
   routed database without the ECO (``5_3_eco.odb`` copied from ``5_route.odb`` by hand), and
   the ECO's repair is not in it.
+- Fourth try, in a folder of its own (``build/backend6e``, not the database of record) and
+  left to run on 10 threads: the router logged ``DRT-1231`` at the start of its pass, went on,
+  and raised it as an error only when the pass had ended, 40 minutes later. The stage's retry
+  then failed to find the pin's cell, because the database keeps the escapes of bus brackets
+  in its names (``core.stage2.do_lane\[2\].dispatched\[9\]$_DFF_P_``) and the retry had
+  stripped them. The lookup now tries the printed name first; a short OpenROAD script found the
+  cell and the pin's net (``core.s1_uop[101]``) that way on B6's final database. The retry
+  itself has not run to its end: on a dirty database each retry costs a whole router pass, so
+  the ECO stage is only practical on a clean route.
 
 B6's final database and the full sign-off run
 =============================================

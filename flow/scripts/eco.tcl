@@ -200,9 +200,13 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
     error "eco: detailed_route failed: $result"
   }
-  set pin [string map {"\\" ""} $pin]
+  # The database keeps the escapes of bus brackets in its names, as the message prints them, so the
+  # cell is looked up under the printed name first and under the name without escapes second.
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
+  }
   if {$inst eq "NULL"} {
     error "eco: detailed_route found no access point on $pin, whose cell is not in the database"
   }
