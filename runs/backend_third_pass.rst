@@ -161,6 +161,10 @@ flush replay's select logic into a map entry: 1,156 ps of data path after a cloc
   rules that stock blocks break too are not judged. A short script found 96% of the judged
   markers within 0.25 um of a router marker, against 16% for the same points moved by 3 um.
 - ir: VDD 6.50% (45.5 mV), VSS 10.52% (73.6 mV), limit 3%, worst at the top row of queue macros.
+  Read from sign-off's voltage files: the cells in the rows above that macro row (y 182 to 185
+  um) drop too, 37 mV on VDD and 65 mV on VSS, so the drop is not the macros' own; the rows there
+  do have rail-to-M9 stacks (143 above y = 176 um, none between 170 and 180). Not yet
+  diagnosed further.
 - slack: setup -24.0 ps at SS in func (19 of 12,915 endpoints, 174.7 ps in all); hold -2.7 ps at
   TT and -4.6 ps at FF, in both modes. Output setup +14.8 ps. Hold at SS +0.1 ps.
 - clocks: 373 of 5,494 register clock pins over 60 ps of slew at TT (worst 184.4 ps). Port
