@@ -162,7 +162,7 @@ flush replay's select logic into a map entry: 1,156 ps of data path after a cloc
   markers within 0.25 um of a router marker, against 16% for the same points moved by 3 um.
 - ir: VDD 6.50% (45.5 mV), VSS 10.52% (73.6 mV), limit 3%, worst at the top row of queue macros.
   Read from sign-off's voltage files: the cells in the rows above that macro row (y 182 to 185
-  um) drop too, 37 mV on VDD and 65 mV on VSS, so the drop is not the macros' own; the rows there
+  um) drop too, 37 mV on VDD and 65 mV on VSS, so most of the drop is not the macros' own; the rows there
   do have rail-to-M9 stacks (143 above y = 176 um, none between 170 and 180). Not yet
   diagnosed further.
 - slack: setup -24.0 ps at SS in func (19 of 12,915 endpoints, 174.7 ps in all); hold -2.7 ps at
