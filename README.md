@@ -103,12 +103,10 @@ What `make ci` checks and what it does not:
   unknown after reset. A recorded fault (reset removed from the map's clock-gate enables) makes it
   fail.
 
-A clean clone of commit 31d6d74 ran `.ci/run` in 31 minutes with 8 threads while a sign-off run
-shared the machine: flow 24.5 minutes, function checks 4.4, early run 1.8, with 3 steps passed.
-The four-state step failed there because that run's environment, started with nothing but PATH,
-had no FLOW_HOME; `scripts/ci.sh` now sets the Makefile's default when it is unset, and the step
-then passes alone in the same clone (9 passed, 0 failed). The whole of `.ci/run` has not been run
-again since. CI is over the 20-minute aim, because the flow runs through detailed placement so
+A clean clone of commit 9a37db3 passed `.ci/run` with HOME unset in 32 minutes with 8 threads
+(flow 25.6, function checks 4.8, early run 1.7, four-state run under 1; 4 passed, 0 failed). An
+earlier clean-clone run, started with nothing but PATH set, failed only its four-state step for
+want of FLOW_HOME, which `scripts/ci.sh` now defaults to the Makefile's place. CI is over the 20-minute aim, because the flow runs through detailed placement so
 that the keep-out check is made on a legal placement.
 
 Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
