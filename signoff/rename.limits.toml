@@ -83,3 +83,8 @@ max = 7
 [[goal]]
 figure = "bench_max_flush_latency_cycles"
 max = 9
+
+# Outline stated at RTL freeze: 46% utilization over the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 35304
