@@ -173,9 +173,11 @@ and every input and output has a budget of 5,000 ps, which leaves 4,960 ps
 inside. In ``func`` mode ``scan_en`` is held low. Outputs are specified with a
 load of 10 fF, and inputs are driven by a BUFx2_ASAP7_75t_L.
 
-``decode_ready`` is a flop ANDed with NOT ``reset_q``.
+``decode_ready`` is a flop ANDed with NOT ``reset_decode_q``.
 ``dispatch_valid`` is an AND of four flops, and ``reg_ack`` is a flop ANDed with
-NOT ``reset_q``. No output has a combinational path from an input.
+NOT ``reset_register_q``. Both copies equal ``reset_q`` (see the Seacoast-REN register
+rename specification,
+section Reset). No output has a combinational path from an input.
 
 Bit layouts
 ===========

@@ -384,11 +384,17 @@ a few flops is clocked through ``rename_clock_gate``.
 Reset
 -----
 
-``core_rst`` is synchronous and active high. It is registered once into
-``reset_q``, which is the reset of every flop with a reset value. The block
-therefore enters reset one edge after ``core_rst`` is sampled. If edge R is the
-first to sample ``core_rst`` high, the logic is reset at R+1 and every later edge
-while ``reset_q`` is high.
+``core_rst`` is synchronous and active high. It is registered into ``reset_q``
+and, at the same edge, into one copy for each unit (``reset_decode_q``,
+``reset_queue_q``, ``reset_core_q``, ``reset_int_freelist_q``,
+``reset_fp_freelist_q``, ``reset_history_q``, ``reset_credit_q`` and
+``reset_register_q``). Each unit's copy is the reset of its flops and masks the
+port inputs it takes, and ``reset_q`` gates the outputs. The copies always equal
+``reset_q``. They exist so that each can be placed near its unit, because a single
+reset register drove the worst setup path of the first routed run through its
+fan-out tree. The block therefore enters reset one edge after ``core_rst`` is
+sampled. If edge R is the first to sample ``core_rst`` high, the logic is reset at
+R+1 and every later edge while ``reset_q`` is high.
 
 ``decode_ready``, ``reg_ack`` and ``dispatch_valid`` are each ANDed with NOT
 ``reset_q``, so no port transfer happens at R+1 or later. A transfer at R itself

@@ -36,6 +36,14 @@ module rename #(
 
   // Port registers
   logic         reset_q;
+  logic         reset_decode_q;
+  logic         reset_queue_q;
+  logic         reset_core_q;
+  logic         reset_int_freelist_q;
+  logic         reset_fp_freelist_q;
+  logic         reset_history_q;
+  logic         reset_credit_q;
+  logic         reset_register_q;
   logic         flush_valid_q;
   logic [5:0]   flush_checkpoint_q;
   logic [3:0]   flush_lane_q;
@@ -46,7 +54,12 @@ module rename #(
   logic [7:0]   reg_addr_q;
 
   // Port inputs after reset masking
-  logic         flush;
+  logic         flush_decode;
+  logic         flush_queue;
+  logic         flush_core;
+  logic         flush_int_freelist;
+  logic         flush_fp_freelist;
+  logic         flush_history;
   logic [1:0]   retire;
   logic         credit_return;
   logic         request;
@@ -129,6 +142,19 @@ module rename #(
     reg_addr_q         <= reg_addr;
   end
 
+  // Register a reset copy for each unit
+  // One reset register for the whole block put its fan-out tree on the worst setup path, so each
+  // unit samples core_rst into a copy of its own, placed near it. The copies change at the same
+  // edge as reset_q, and keep stops synthesis from merging them.
+  (* keep *) always_ff @(posedge core_clk) reset_decode_q       <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_queue_q        <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_core_q         <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_int_freelist_q <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_fp_freelist_q  <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_history_q      <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_credit_q       <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) reset_register_q     <= core_rst;
+
   // Drop requests sampled at the edge that ends reset, since reset_q was still high in their cycle
   always_ff @(posedge core_clk) begin
     if (reset_q) begin
@@ -145,19 +171,24 @@ module rename #(
   end
 
   // Ignore port inputs during reset
-  assign flush         = flush_valid_q & ~reset_q;
-  assign retire        = reset_q ? 2'd0 : retire_count_q;
-  assign credit_return = dispatch_credit_q & ~reset_q;
-  assign request       = reg_req_q & ~reset_q;
+  assign flush_decode       = flush_valid_q & ~reset_decode_q;
+  assign flush_queue        = flush_valid_q & ~reset_queue_q;
+  assign flush_core         = flush_valid_q & ~reset_core_q;
+  assign flush_int_freelist = flush_valid_q & ~reset_int_freelist_q;
+  assign flush_fp_freelist  = flush_valid_q & ~reset_fp_freelist_q;
+  assign flush_history      = flush_valid_q & ~reset_history_q;
+  assign retire             = reset_history_q ? 2'd0 : retire_count_q;
+  assign credit_return      = dispatch_credit_q & ~reset_credit_q;
+  assign request            = reg_req_q & ~reset_register_q;
 
   assign fill_done = int_fill_done & fp_fill_done;
 
   // Decode input register
   rename_decode_input decode_input (
     .clk              (core_clk),
-    .reset            (reset_q),
+    .reset            (reset_decode_q),
     .test_enable      (scan_en),
-    .flush            (flush),
+    .flush            (flush_decode),
     .fill_done        (fill_done),
     .decode_valid     (decode_valid),
     .decode_lane_valid(decode_lane_valid),
@@ -175,9 +206,9 @@ module rename #(
   // Uop queue
   rename_queue queue (
     .clk             (core_clk),
-    .reset           (reset_q),
+    .reset           (reset_queue_q),
     .test_enable     (scan_en),
-    .flush           (flush),
+    .flush           (flush_queue),
     .input_valid     (input_valid),
     .input_lane_valid(input_lane_valid),
     .input_uop       (input_uop),
@@ -194,7 +225,7 @@ module rename #(
     .FIRST_HALF_LANES(FIRST_HALF_LANES)
   ) core (
     .clk             (core_clk),
-    .reset           (reset_q),
+    .reset           (reset_core_q),
     .test_enable     (scan_en),
     .queue_valid     (queue_valid),
     .queue_lane_valid(queue_lane_valid),
@@ -215,7 +246,7 @@ module rename #(
     .checkpoint_write(checkpoint_write),
     .map_int         (map_int),
     .map_fp          (map_fp),
-    .flush           (flush),
+    .flush           (flush_core),
     .recovery_hold   (recovery_hold),
     .inflight_full   (inflight_full),
     .restore         (restore),
@@ -238,7 +269,7 @@ module rename #(
   // Integer free list
   rename_freelist int_freelist (
     .clk          (core_clk),
-    .reset        (reset_q),
+    .reset        (reset_int_freelist_q),
     .test_enable  (scan_en),
     .fill_done    (int_fill_done),
     .window_tag   (int_window_tag),
@@ -248,7 +279,7 @@ module rename #(
     .pop_count    (int_pop_count),
     .free_valid   (int_free_valid),
     .free_tag     (int_free_tag),
-    .flush        (flush),
+    .flush        (flush_int_freelist),
     .restore      (head_restore),
     .restore_head (int_restore_head),
     .tail         (int_tail),
@@ -258,7 +289,7 @@ module rename #(
   // FP free list
   rename_freelist fp_freelist (
     .clk          (core_clk),
-    .reset        (reset_q),
+    .reset        (reset_fp_freelist_q),
     .test_enable  (scan_en),
     .fill_done    (fp_fill_done),
     .window_tag   (fp_window_tag),
@@ -268,7 +299,7 @@ module rename #(
     .pop_count    (fp_pop_count),
     .free_valid   (fp_free_valid),
     .free_tag     (fp_free_tag),
-    .flush        (flush),
+    .flush        (flush_fp_freelist),
     .restore      (head_restore),
     .restore_head (fp_restore_head),
     .tail         (fp_tail),
@@ -280,9 +311,9 @@ module rename #(
     .FIRST_HALF_LANES(FIRST_HALF_LANES)
   ) history (
     .clk                (core_clk),
-    .reset              (reset_q),
+    .reset              (reset_history_q),
     .test_enable        (scan_en),
-    .flush              (flush),
+    .flush              (flush_history),
     .flush_group        (flush_checkpoint_q),
     .flush_lane         (flush_lane_q),
     .retire_count       (retire),
@@ -321,7 +352,7 @@ module rename #(
   // Dispatch credits
   rename_dispatch_credit dispatch_credit_counter (
     .clk             (core_clk),
-    .reset           (reset_q),
+    .reset           (reset_credit_q),
     .dispatch_take   (dispatch_take),
     .credit_return   (credit_return),
     .credit_available(credit_available),
@@ -336,7 +367,7 @@ module rename #(
   // Register port
   rename_register_port register_port (
     .clk              (core_clk),
-    .reset            (reset_q),
+    .reset            (reset_register_q),
     .test_enable      (scan_en),
     .fill_done        (fill_done),
     .request          (request),
