@@ -175,9 +175,9 @@ load of 10 fF, and inputs are driven by a BUFx2_ASAP7_75t_L.
 
 ``decode_ready`` is a flop ANDed with NOT ``reset_decode_q``.
 ``dispatch_valid`` is an AND of four flops, and ``reg_ack`` is a flop ANDed with
-NOT ``reset_register_q``. Both copies equal ``reset_q`` (see the Seacoast-REN register
-rename specification,
-section Reset). No output has a combinational path from an input.
+NOT ``reset_register_q``. Both copies equal ``reset_q`` (see the Seacoast-REN
+register rename specification, section Reset). No output has a combinational
+path from an input.
 
 Bit layouts
 ===========
