@@ -90,6 +90,7 @@ check-floorplan:
 
 # Back end after placement
 include flow/backend.mk
+include eco/eco.mk
 
 # Continuous integration
 ci:

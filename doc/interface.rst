@@ -216,9 +216,13 @@ A lane has a destination when its lane valid bit and destination valid bit are
 both set. Source and old tags are looked up whatever the valid bits of the
 specifiers say, so compare them only where the valid bit is set. The 78 bits of
 a lane whose lane valid bit is low are unspecified. The renaming rules are in
-the Seacoast-REN register rename specification, section Groups and program order. After the ECO,
-bit 6 of a lane whose destination is integer register 0 is low and its new tag
-field is zero.
+the Seacoast-REN register rename specification, section Groups and program order. In the ECO'd
+design (``rename_eco``), a valid lane whose uop has bits [6:0] = 1000000
+(destination valid, integer register 0) is dispatched as a lane without a
+destination. Bit 6 is low, the other bits of [45:0] are as received, and the new
+and old destination tags are zero. A source that names integer register 0 gets
+integer tag 0. The rules are in the Seacoast-REN register rename specification,
+section Tag numbering, reset values and the ECO.
 
 Handshakes
 ==========

@@ -702,18 +702,84 @@ pipeline, in-flight and pending-retire counts are zero. The first group that
 leaves R0 is numbered 0, so the first integer destination after reset gets tag
 32 and the first FP destination gets FP tag 32.
 
+Integer register 0
+------------------
+
 The ECO changes one rule after closure. A uop whose destination is integer
-register 0 must neither take a tag nor write the map. The change is made once,
-at R0's input, by clearing destination valid for a destination of class 0 and
-index 0. The queue read data is changed before both R0 and the prefix counter,
-so the pop counts, the offsets, both match networks, the map write enables and
-the log word all see no destination, and the dispatched uop shows bit 6 low with
-a new tag field of zero. Integer register 0 then keeps tag 0 from reset on.
-Changing only the pop counts and the write enables would give one tag to two
-lanes and free tag 0 at retire. To leave room for the change, local density
-beside R0's input, the pop counts and the map write enables is kept below the
-block's average.
+register 0 must neither take a tag nor write the map. With the ECO, a lane has a
+destination when its lane valid and destination valid bits are both set and its
+destination is not integer register 0 (class 0, index 0). Every rule of the
+earlier sections holds with this definition, so such a lane is renamed as a
+valid lane without a destination. Integer register 0 keeps integer tag 0, which
+it holds from reset, and tag 0 never reaches a free list. FP register 0 is an
+ordinary register and is renamed as before.
+
+The change is made once, at R0's input. In each lane of the queue read data,
+destination valid (bit 6) is cleared when bits [5:0] are all zero, before the
+data reaches R0 and the prefix counter. The pop counts, the prefix offsets, the
+cross-stage bypass, the match networks of both halves, the map write enables,
+the log word and the dispatched uop therefore all see no destination. Only bit 6
+is changed, and the destination index and class travel on as received. Changing
+only the pop counts and the write enables would give one tag to two lanes and
+free tag 0 at retire. The change adds a six-input OR and an AND in each lane on
+the path from the queue macros' read data to R0 and the prefix counts.
+
+The cases below follow from the rule. Each assumes that the block has been reset
+since power-on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Behaviour with the ECO
+   * - Valid lane with destination integer register 0
+     - Takes no tag and writes no map entry. It does not count toward the
+       integer tags that its group needs to leave R0, so a group whose only
+       integer destinations are register 0 never waits for integer tags. It is
+       dispatched with bit 6 low and a new tag field of zero, and bits [5:0] and
+       [45:7] are as received.
+   * - Old tag of that lane
+     - Looked up as for any lane, from integer register 0. The field holds
+       integer tag 0.
+   * - Any source that names integer register 0
+     - Integer tag 0. No lane matches it in the bypass or in either half's
+       match network, and its map entry is never written.
+   * - Branch lane with destination integer register 0
+     - The lane has no destination, but its group is still a branch group and
+       writes its checkpoint at E4. A flush may name this lane.
+   * - Log entry of that lane
+     - Present bit (bit 6) low. Index, class, new tag and old tag are zero.
+   * - Retire of its group
+     - Frees nothing for the lane, so tag 0 never enters staging.
+   * - Flush of its group at that lane or a later one
+     - The restored head counts no tag for the lane, and the replays write
+       nothing for it.
+   * - Lane valid low
+     - As before, the lane takes no tag and writes nothing, whatever its
+       destination bits hold.
+   * - Destination valid low
+     - As before, whatever bits [5:0] hold.
+   * - Destination FP register 0 (bits [6:0] = 1100000)
+     - As before, the lane takes an FP tag and writes the FP map.
+   * - Integer map word 0 on the register port (address 0x00)
+     - Bits [7:0] read zero at all times after reset.
+
+Building the ECO
+----------------
+
+The frozen RTL in ``rtl/`` is not edited. The ECO is kept in ``eco/`` as patches
+to the frozen sources, and the RTL change is ``eco/rtl.patch``. You build the
+ECO'd sources with ``make eco-src``, which copies the RTL, the model, the
+testbench, the macro models and the tests to ``build/eco/src`` and applies every
+patch in name order. It fails if a patch does not apply, and it is redone only
+when the content of the sources or the patches changes. ``make eco-check`` runs
+the function checks (lock, design, bench, coverage and mutants) of the
+configuration ``rename_eco`` on that copy.
 
 The ECO is taken on the closed database as the configuration ``rename_eco``.
 The outline, pins and macro placement are kept, at most 2% of the instances may
-be touched, and every target must be met again. The ECO is not built yet.
+be touched, and every target must be met again. To leave room for the change,
+local density beside R0's input, the pop counts and the map write enables is
+kept below the block's average. The RTL patch exists, and the layout ECO is a
+later step that has not been made yet.
