@@ -10,19 +10,21 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Build the standard-cell grid
-# The rails are tied to the M9 straps by via stacks. The M9 straps repeat every 10 um, five
-# pairs to each 50 um bump pitch, so every bump lands on a strap of its own net. The M8 straps
-# spread current between M9 straps. They are 0.12 um wide and sit beside the rails, not over
-# them, because a wider strap or one over a rail keeps the stacks off that rail.
+# The M9 straps carry the current north and south from the bumps, and the M8 straps carry it east
+# and west. M8 has a strap of each rail's net in every gap between rails, 0.12 um wide, so that
+# the via stacks from the rails to M9 pass between them. The M9 straps are 1.44 um wide and
+# alternate between the nets every 2.5 um, VDD at x = 6.4 + 5k um. pdngen draws every second
+# strap of each net, the one at x = 6.4 + 10k for VDD, and ties every rail to it with a via stack.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing 0.69 -pitch 1.62 -offset 0.144 -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.135 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.44 -spacing 1.06 -pitch 10.0 -offset 4.24 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 
-# Connect the rails to M9, two cuts wide to keep the stacks narrow on the signal layers
-# The cut pitch of 0.114 um on every level keeps V6 and V8 apart by their spacing rules.
+# Connect the rails and M8 to M9
+# The stacks are two cuts wide to keep them narrow on the signal layers. The cut pitch of 0.114 um
+# on every level keeps V6 and V8 apart by their spacing rules.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -35,6 +37,75 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Add the M9 straps that carry no via stacks
+# pdngen ties every rail to every M9 strap of its net, and a stack at every 5 um would double the
+# stacks that the signal layers must route around. The straps between the stacked ones are drawn
+# here, 5 um east of them, with the same width, and joined to each M8 strap of their net by the
+# via that pdngen made for the same crossing. They are block pins like pdngen's.
+set block [ord::get_db_block]
+set m9 [[ord::get_db_tech] findLayer M9]
+set shift [ord::microns_to_dbu 5.0]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  set m8_straps {}
+  set crossing_via NULL
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$crossing_via eq "NULL" && $via ne "NULL" && [string match via8_9_* [$via getName]]} {
+          set crossing_via $via
+          set crossing_swire $swire
+        }
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      switch [[$shape getTechLayer] getName] {
+        M8 { lappend m8_straps $box }
+        M9 { lappend straps $box }
+      }
+    }
+  }
+  if {$crossing_via eq "NULL"} {
+    error "pdn: no M8 to M9 via on $net_name"
+  }
+  set port [lindex [$net getBTerms] 0]
+  set added 0
+  set vias 0
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    set new_x0 [expr {$x0 + $shift}]
+    set new_x1 [expr {$x1 + $shift}]
+
+    # Span the M8 straps that the new strap crosses whole
+    set crossed {}
+    foreach m8_strap $m8_straps {
+      lassign $m8_strap sx0 sy0 sx1 sy1
+      if {$sx0 <= $new_x0 && $sx1 >= $new_x1 && $sy0 >= $y0 && $sy1 <= $y1} {
+        lappend crossed $m8_strap
+      }
+    }
+    if {[llength $crossed] == 0} continue
+    set new_y0 [tcl::mathfunc::min {*}[lmap m8_strap $crossed {lindex $m8_strap 1}]]
+    set new_y1 [tcl::mathfunc::max {*}[lmap m8_strap $crossed {lindex $m8_strap 3}]]
+    odb::dbSBox_create $crossing_swire $m9 $new_x0 $new_y0 $new_x1 $new_y1 STRIPE
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin $m9 $new_x0 $new_y0 $new_x1 $new_y1
+    $pin setPlacementStatus FIRM
+    incr added
+
+    # Join it to each M8 strap of the net
+    foreach m8_strap $crossed {
+      lassign $m8_strap sx0 sy0 sx1 sy1
+      odb::dbSBox_create $crossing_swire $crossing_via [expr {($new_x0 + $new_x1) / 2}] \
+        [expr {($sy0 + $sy1) / 2}] STRIPE
+      incr vias
+    }
+  }
+  puts "pdn: $net_name has $added M9 straps without stacks, joined to M8 by $vias vias"
+}
 
 # Check that every supply pin reaches the grid
 foreach net {VDD VSS} {
