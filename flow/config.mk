@@ -45,3 +45,10 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Global routing capacity
+# Each layer keeps this share of its tracks out of global routing. Run B6's router left most of its
+# markers on M2 to M4 (20,709, 8,570 and 6,818 of 42,800 reported) while M6 and M7 carried under a
+# fifth of their tracks, so the lower layers are derated more and the upper ones less. Placement
+# reads the same figures in its routability mode.
+export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.10 M7 0.10

@@ -78,8 +78,12 @@ if {$step eq "global"} {
       [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
   }
 
-  # Place globally, timing driven
-  global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  # Place globally, timing and routability driven
+  # The routability mode estimates congestion with the derated capacity that global routing uses.
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
   write_db $::env(RESULTS_DIR)/3_place_gp.odb
   exit
@@ -90,9 +94,11 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Buffer the ports and repair slew and capacitance
+# Slew and capacitance are repaired with a fifth to spare, so that the longer routed wires do not
+# bring misses back after routing.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Build the scan enable tree
 # repair_design leaves scan_en alone under its case analysis, and strings 30 buffers in a chain

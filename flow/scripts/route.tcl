@@ -55,10 +55,12 @@ proc end_incremental_route {report} {
 # Global step
 if {$step eq "global"} {
   # Route globally
-  # Signals use M2 to M7 and the clock M4 to M7. The platform derates every layer by a quarter,
-  # which left one overfull tile after the incremental routes, so a fifth is used instead.
+  # Signals use M2 to M7 and the clock M4 to M7. Each layer is derated by its own share
+  # (GRT_LAYER_ADJUSTMENTS), as placement saw it.
   source $::env(FASTROUTE_TCL)
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
@@ -69,7 +71,7 @@ if {$step eq "global"} {
   # case analysis lifted for this step alone.
   unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
   unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
+  repair_design -verbose -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
