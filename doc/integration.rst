@@ -170,12 +170,27 @@ Pin order          the pins of each edge in order, with their layers
 Power
 =====
 
-The block has one supply pair. The chip feeds each rail from bumps 50 um apart
-over the block, and the block's grid takes them on its M9 straps. The static IR
-drop limit is 3% per rail, 18.9 mV at 0.63 V, measured from the M9 straps under
-the bumps to the cells. The drop in the chip's own grid and package up to those
-bumps is outside this limit and must be budgeted at chip level, because the two
-add.
+The block has one supply pair. The chip feeds each rail from bumps on a 50 um
+grid over the block, and the block's grid takes them on its M9 straps (1.44 um
+wide, VDD and VSS alternating every 2.5 um, all of them block pins). The IR
+analysis assumes the bump map below, with each bump's 16 um pad feeding the M9
+straps of its net that it covers. A pad that lies partly off the L-shaped die
+feeds only the straps under its part over the die.
+
+=======  ==========================  ==========================
+Rail     Columns (x, um)             Rows (y, um)
+=======  ==========================  ==========================
+VDD      6.4, 56.4, 106.4, 156.4     19, 69, 119, 169
+VSS      31.4, 81.4, 131.4, 181.4    19, 69, 119, 169
+=======  ==========================  ==========================
+
+Coordinates are from the die's southwest corner. Over the L this gives 14 VDD
+and 12 VSS bumps. If the chip's bump grid lies otherwise over the block, the
+drop must be analysed again, because a corner of the block 35 um from the
+nearest bump of a rail is where the drop peaks. The static IR drop limit is 3%
+per rail, measured from the M9 straps under the bumps to the cells. The drop in
+the chip's own grid and package up to those bumps is outside this limit and must
+be budgeted at chip level, because the two add.
 
 The macro power used for IR analysis is estimated as follows.
 
@@ -188,6 +203,6 @@ fakeregfile_32x46   15     0.6 (estimate)       9.0
 All macros          21                          17.0
 ==================  =====  ===================  ============
 
-The first estimate of the drop is about 18 mV in the map region (estimate),
-close to the limit, so the grid is sized from the IR analysis of the placed
-design.
+The grid was sized from sign-off's IR analysis on the placed and routed design
+(the Seacoast-REN register rename specification, section IR drop). The macro
+powers are estimates, so the drop near the macros is an estimate too.

@@ -494,13 +494,28 @@ junction so that neither leg of the tag path crosses a whole arm.
 Layers and power grid
 ---------------------
 
-Signals route on M1 to M7. M8 and M9 carry the power grid. The grid has M1 and
-M2 rails under the standard cells and M8 and M9 straps, joined by via stacks,
-with M5 straps over each macro to reach its M4 supply pins. The chip feeds each
-rail from bumps 50 um apart, and the IR analysis takes its sources on the M9
-straps under those bumps. The estimated drop in the map region is close to the
-limit (see IR drop), so strap pitch and via cuts are set from the IR analysis
-and not from stock values.
+Signals route on M1 to M7. M8 and M9 carry the power grid, and below M8 there
+are only the M1 and M2 rails under the standard cells, the via stacks that join
+them to M9, and M5 straps over each macro that reach its M4 supply pins and rise
+to M8.
+
+==========  ======================================================================
+Layer       Power grid
+==========  ======================================================================
+M1, M2      rails on every row boundary, 0.018 um, VSS and VDD alternating
+M8          one 0.12 um strap in every gap between rails, of the net of the rail
+            below it, so each net has a strap every 0.54 um
+M9          1.44 um straps every 2.5 um, VDD and VSS alternating, VDD at
+            x = 6.4 + 5k um
+Stacks      two cuts wide, from each rail to every second M9 strap of its net
+            (VDD at x = 6.4 + 10k um), so each rail is tied to M9 every 10 um
+==========  ======================================================================
+
+The chip feeds each rail from bumps on a 50 um grid. VDD and VSS bumps share
+the rows, with VSS 25 um east of VDD, and the grid is centred on the die's box
+(VDD columns at x = 6.4 + 50i um, rows at y = 19 + 50j um). The IR analysis
+takes its sources on the M9 straps under each 16 um bump pad. The sizes come from
+the drop budget below (see IR drop).
 
 Sizes and margins
 =================
@@ -669,11 +684,33 @@ path.
 IR drop
 -------
 
-The specification's limit is 3% per rail, 0.03 x 630 mV = 18.9 mV. The first
-estimate in the map region is about 18 mV (estimate), which leaves 0.9 mV, under
-5% of the limit. The macros draw 2 x 2.0 + 4 x 1.0 + 15 x 0.6 = 17.0 mW
-(estimate), about 27 mA at 0.63 V. The trial L covers about 11 bump sites per
-rail at 50 um pitch.
+The specification's limit is 3% per rail, which sign-off applies to the typical
+corner's 0.7 V as 21 mV. The block draws about 127 mW there (run B6), about
+180 mA on 0.035 mm2, and each bump of a rail feeds about 15 mA.
+
+The drop at the worst point was split by running sign-off's IR analysis again
+with one part of the grid at negligible resistance. The mesh is M8, M9 and the
+vias between them, the stacks are V2 to V7 (which include the macro straps'
+vias), and the rails are M1, M2 and V1. The parts overlap, so they do not add up
+to the total.
+
+=======================  ===============  ===============
+Part (VDD / VSS, mV)     B6 grid          Present grid
+=======================  ===============  ===============
+Mesh                     30.5 / 59.8      6.0 / 9.1
+Stacks                   10.2 / 12.6      4.0 / 4.1
+Rails                    7.6 / 21.8       1.0 / 1.0
+Total                    45.5 / 73.6      17.4 / 17.2
+Percent                  6.5 / 10.5       2.5 / 2.5
+=======================  ===============  ===============
+
+Both columns are on B6's placement and power. The B6 column is B6's own grid
+and bumps (M8 of 0.12 um every 1.62 um per pair, M9 of 1.6 um every 10 um per
+pair, VSS bumps offset 25 um in both directions). The mesh was the largest part,
+so M8 went to every rail gap and M9 to every 2.5 um. Stacks on every M9 strap
+would double their number to about 14,000 (2.2% and 2.3% in a trial), and the
+signal layers would have to route around each of them, so only every second
+strap of a net carries stacks. A rail tied every 10 um drops about 1 mV.
 
 Hold repair
 -----------
