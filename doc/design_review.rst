@@ -39,8 +39,11 @@ bench runs by their ``test=`` arguments and flow runs by what they check.
      - serious
      - The ECO clears destination valid for integer register 0 at R0's input, so
        every consumer sees no destination and the dispatched bit 6 is low.
-     - ECO bench run with writers of register 0 in both halves and across
-       groups, read by younger lanes, then retired and flushed (not built yet)
+     - test=zero_dest of the ``rename_eco`` bench (writers of integer register
+       0 in both halves and across groups, read as sources and old tags by
+       younger lanes and later groups, then retired and flushed at every lane,
+       while FP register 0 still takes a tag), and the tag uniqueness check of
+       every run
    * - 3
      - A wrong-path group was dispatched the edge after a flush. Group 13 is in
        DO when the flush of group 10 is sampled at F0. ``dispatch_valid`` came
