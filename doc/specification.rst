@@ -635,6 +635,13 @@ one free list's unpacked entries as a memory of 16-bit words and named the
 registers by word. A later RTL change needs a reason from a report, a review or
 a failing test.
 
+One change has been made since the freeze, at commit d24b94a. Run B6's worst
+setup path (-24.0 ps at SS, 19 endpoints) started at the single reset register
+and reached a map entry through its fan-out tree and the flush replay's select
+logic. Each unit now registers ``core_rst`` into a copy of its own (see Reset).
+The bench, the four-state run and sign-off's equivalence check are run on the
+changed RTL. The outline is unchanged, because the copies add eight flops.
+
 The frozen RTL's placed database (run P4) holds 12,908 um2 of cells, taps and
 macros, measured over the L-shaped core by the project's floorplan check. At
 46% the L-shaped core needs 12,908 / 0.46 = 28,061 um2. With the same margins
