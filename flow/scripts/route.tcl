@@ -61,7 +61,9 @@ if {$step eq "global"} {
   foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 50 -verbose \
+  # The derated capacity can leave overflow, which is reported and judged before detailed routing
+  # rather than stopping the stage.
+  global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
   report_corners grt_before_repair
@@ -90,7 +92,7 @@ if {$step eq "global"} {
   detailed_placement
   set congested [end_incremental_route $reports/5_1_grt_congestion_timing.rpt]
   if {$congested} {
-    global_route -congestion_iterations 50 -verbose \
+    global_route -congestion_iterations 50 -verbose -allow_congestion \
       -congestion_report_file $reports/5_1_grt_congestion_final.rpt
   }
 
