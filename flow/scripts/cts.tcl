@@ -56,280 +56,387 @@ proc report_threshold_share {stage} {
 
 report_threshold_share cts_start
 
-# Take the macros off the clock
-# The tree builder would give the macros a tree of their own, clocked well apart from the
-# registers. Their clock pins are cut here and joined to the register tree afterwards.
-set macro_clocks {}
+# Collect the clock sinks
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+set root_net [[$block findBTerm core_clk] getNet]
+set gates {}
+set free_sinks {}
+set macro_sinks {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_sinks [$inst getName] [list {*}[pin_point $iterm] $iterm]
+  } elseif {[string match ICG* $master]} {
+    set registers {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {![string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        error "cts: [$inst getName] drives [[$load getInst] getName], which is no register"
+      }
+      lappend registers [list {*}[pin_point $load] $load]
+    }
+    lappend gates [list $inst $registers]
+  } elseif {[string match SDFH* $master]} {
+    lappend free_sinks [list {*}[pin_point $iterm] $iterm]
+  } else {
+    error "cts: unexpected clock load [$inst getName] ($master)"
+  }
+}
+puts "cts: [llength $gates] clock gates, [llength $free_sinks] free registers, [dict size $macro_sinks] macros"
+
+# Cluster by location
+# A sink list holds {x y iterm} items in database units. Each cut splits the count evenly,
+# so clusters come out equal in size.
+proc spread {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+proc split_parts {items parts} {
+  set count [llength $items]
+  if {$parts <= 1 || $count <= 1} { return [list $items] }
+  set first [expr {$parts / 2}]
+  set cut [expr {min(max(int(round($count * double($first) / $parts)), 1), $count - 1)}]
+  # Cut across whichever axis leaves the two parts the more compact
+  set best {}
+  foreach axis {0 1} {
+    set sorted [lsort -integer -index $axis $items]
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    set size [expr {max([spread $low], [spread $high])}]
+    if {$best eq {} || $size < [lindex $best 0]} { set best [list $size $low $high] }
+  }
+  return [concat [split_parts [lindex $best 1] $first] [split_parts [lindex $best 2] [expr {$parts - $first}]]]
+}
+proc clusters {items size span} {
+  set result {}
+  foreach part [split_parts $items [expr {int(ceil([llength $items] / double($size)))}]] {
+    if {[llength $part] > 1 && [spread $part] > $span} {
+      lappend result {*}[clusters $part [expr {([llength $part] + 1) / 2}] $span]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
+}
+
+# Place each driver at the point nearest its farthest load
+proc center {items} {
+  set us [lmap item $items { expr {[lindex $item 0] + [lindex $item 1]} }]
+  set vs [lmap item $items { expr {[lindex $item 0] - [lindex $item 1]} }]
+  set u [expr {([tcl::mathfunc::max {*}$us] + [tcl::mathfunc::min {*}$us]) / 2}]
+  set v [expr {([tcl::mathfunc::max {*}$vs] + [tcl::mathfunc::min {*}$vs]) / 2}]
+  return [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+}
+
+# Find a free spot nearest the ideal one
+# A point inside a macro, its halo or the notch would be pushed to the nearest free row by the
+# legalizer, which stretched one trunk branch to 105 um in a trial. Such a point moves instead to
+# the free point within 40 um whose farthest load is nearest.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [tcl::mathfunc::min {*}[dict keys $row_spans]]
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$net getName]]
-    $iterm disconnect
-  }
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 3000}] \
+    [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 3000}]]
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
-
-# Build the tree
-# The tree is built without non-default rules, because repair_timing can stop on them (ODB-0445).
-# Its trunk gets a wide rule after the repair.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-
-# Balance the leaves
-# The tree builder balances the clock gates' subtrees against the free branches only coarsely: in
-# run B2 the leaf nets' mean arrivals lay from 70 ps before the registers' mean to 60 ps after it
-# (placement parasitics, slow corner), which both costs hold buffers and puts port registers
-# outside sign-off's window of 62.5 ps around the mean. The late leaves are left as they are, and
-# every leaf more than 12 ps earlier than the first round's mean plus 20 ps gets one BUFx2 ahead
-# of its buffer in each of six rounds; a leaf more than 20 ps late loses a delay buffer of an
-# earlier round. Each round legalizes first and is timed afresh: timed before legalization, as
-# in B3, chains of these buffers were spread up to 40 um apart by the legalizer and came out
-# twice as slow, leaving 153 registers over 470 ps. Moving late leaves up the tree instead
-# loaded the upper nets and made other leaves later still (up to 122 ps late in a trial).
-set_propagated_clock [all_clocks]
-proc leaf_groups {} {
-  set groups {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set pins {}
-    set driver NULL
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-      } else {
-        incr others
-      }
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - 1500}] [expr {[$box yMin] - 1500}] \
+    [expr {[$box xMax] + 1500}] [expr {[$box yMax] + 1500}]]
+}
+proc is_free {x y} {
+  global row_spans row_height row_base macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 0 }
+  }
+  set bottom [expr {$row_base + (($y - $row_base) / $row_height) * $row_height}]
+  if {![dict exists $row_spans $bottom]} { return 0 }
+  foreach span [dict get $row_spans $bottom] {
+    if {$x >= [lindex $span 0] + 1500 && $x <= [lindex $span 1] - 1500} { return 1 }
+  }
+  return 0
+}
+proc reach {x y items} {
+  set far 0
+  foreach item $items {
+    set far [expr {max($far, abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y))}]
+  }
+  return $far
+}
+proc free_center {items} {
+  lassign [center $items] x y
+  if {[is_free $x $y]} { return [list $x $y] }
+  set best {}
+  for {set dx -40000} {$dx <= 40000} {incr dx 1000} {
+    for {set dy -40000} {$dy <= 40000} {incr dy 1000} {
+      if {![is_free [expr {$x + $dx}] [expr {$y + $dy}]]} continue
+      set cost [expr {[reach [expr {$x + $dx}] [expr {$y + $dy}] $items] + (abs($dx) + abs($dy)) / 100}]
+      if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost [expr {$x + $dx}] [expr {$y + $dy}]] }
     }
-    if {[llength $pins] == 0 || $others > 0 || $driver eq "NULL"} continue
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    lappend groups [list $net $driver $pins]
   }
-  return $groups
+  if {$best eq {}} { return [list $x $y] }
+  return [lrange $best 1 2]
 }
-proc pins_mean {pins} {
+proc place_at {inst point} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+    [expr {[lindex $point 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc add_buffer {cell name point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  place_at $inst $point
+  return $inst
+}
+proc drive {net items} {
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Build the leaves
+# Every register and macro pin sits two stages below the trunk: a clock gate or a free driver,
+# then a leaf buffer beside its cluster, sized by the cluster's load. A gate whose registers
+# spread over more than gate_span um (half perimeter), or need more than gate_leaves leaves, is
+# cloned once for each further part. The clones share the gate's enable and test enable, which
+# sign-off's equivalence and RTL checks prove as enables.
+set macro_leaf_cell BUFx16f_ASAP7_75t_L
+set free_cell BUFx4_ASAP7_75t_L
+set leaf_size 20
+set leaf_span 30.0
+set gate_leaves 2
+set gate_span 80.0
+set leaf_index 0
+set clones 0
+set trunk_sinks {}
+set leaf_buffers {}
+proc leaf_cell {cluster} {
+  set load [expr {0.5 * [llength $cluster] + 0.25 * [spread $cluster]}]
+  foreach {limit cell} {3 BUFx2 5 BUFx3 8 BUFx4 11 BUFx5 15 BUFx6f 20 BUFx8} {
+    if {$load <= $limit} { return ${cell}_ASAP7_75t_L }
+  }
+  return BUFx10_ASAP7_75t_L
+}
+proc build_leaves {registers net} {
+  global leaf_size leaf_span leaf_index leaf_buffers
+  set leaves {}
+  foreach cluster [clusters $registers $leaf_size $leaf_span] {
+    set point [free_center $cluster]
+    set buffer [add_buffer [leaf_cell $cluster] clkbuf_leaf_$leaf_index $point]
+    drive [[$buffer findITerm Y] getNet] $cluster
+    lappend leaves [list {*}$point [$buffer findITerm A]]
+    lappend leaf_buffers $buffer
+    incr leaf_index
+  }
+  drive $net $leaves
+  return $leaves
+}
+proc gate_pieces {registers} {
+  global leaf_size leaf_span gate_leaves gate_span
+  set pieces {}
+  foreach piece [clusters $registers [expr {$leaf_size * $gate_leaves}] $gate_span] {
+    set leaves [llength [clusters $piece $leaf_size $leaf_span]]
+    if {$leaves > $gate_leaves} {
+      foreach part [split_parts $piece [expr {int(ceil($leaves / double($gate_leaves)))}]] {
+        lappend pieces {*}[gate_pieces $part]
+      }
+    } else {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+foreach gate $gates {
+  lassign $gate inst registers
+  set gated [[$inst findITerm GCLK] getNet]
+  set part 0
+  foreach piece [gate_pieces $registers] {
+    if {$part == 0} {
+      set icg $inst
+      set net $gated
+    } else {
+      set icg [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$part"]
+      [$icg findITerm ENA] connect [[$inst findITerm ENA] getNet]
+      [$icg findITerm SE] connect [[$inst findITerm SE] getNet]
+      set net [odb::dbNet_create $block "[$gated getName]_clone$part"]
+      $net setSigType CLOCK
+      [$icg findITerm GCLK] connect $net
+      incr clones
+    }
+    set leaves [build_leaves $piece $net]
+    if {[llength $leaves] > 1} {
+      $icg swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    }
+    set point [free_center $leaves]
+    place_at $icg $point
+    lappend trunk_sinks [list {*}$point [$icg findITerm CLK]]
+    incr part
+  }
+}
+puts "cts: [llength $gates] clock gates and $clones clones, $leaf_index leaves"
+
+# Drive the free registers and the macros
+# The macros sit at the same depth as the registers, each with a leaf buffer of its own beside
+# its clock pins, which load it with 25 fF each. The stock builder would have given them a tree
+# of their own, clocked well apart from the registers.
+set free_leaves [build_leaves $free_sinks $root_net]
+dict for {name pins} $macro_sinks {
+  set point [free_center $pins]
+  set buffer [add_buffer $macro_leaf_cell clkbuf_leaf_$leaf_index $point]
+  drive [[$buffer findITerm Y] getNet] $pins
+  lappend free_leaves [list {*}$point [$buffer findITerm A]]
+  lappend leaf_buffers $buffer
+  incr leaf_index
+}
+set free_index 0
+foreach group [clusters $free_leaves $gate_leaves $gate_span] {
+  set point [free_center $group]
+  set buffer [add_buffer $free_cell clkbuf_free_$free_index $point]
+  drive [[$buffer findITerm Y] getNet] $group
+  lappend trunk_sinks [list {*}$point [$buffer findITerm A]]
+  incr free_index
+}
+puts "cts: $free_index free drivers, [llength $trunk_sinks] trunk sinks"
+
+# Build the trunk
+# The upper trunk_halvings levels split their sinks in two halves of equal count, and their
+# buffers stand midway between the two halves, so that both branches have the same length.
+# Further levels split in four, until each bottom buffer drives at most trunk_fanout sinks.
+set trunk_halvings 4
+set trunk_fanout 8
+set levels $trunk_halvings
+while {ceil([llength $trunk_sinks] / pow(2, $trunk_halvings) / pow(4, $levels - $trunk_halvings)) > $trunk_fanout} {
+  incr levels
+}
+incr levels
+set trunk_index 0
+proc build_trunk {sinks level} {
+  global trunk_index levels trunk_halvings
+  if {$level == 1} {
+    set loads $sinks
+  } else {
+    set parts [expr {$levels - $level < $trunk_halvings ? 2 : 4}]
+    set loads [lmap part [split_parts $sinks $parts] { build_trunk $part [expr {$level - 1}] }]
+  }
+  set point [free_center $loads]
+  set buffer [add_buffer BUFx12f_ASAP7_75t_L clkbuf_trunk_${level}_$trunk_index $point]
+  incr trunk_index
+  drive [[$buffer findITerm Y] getNet] $loads
+  return [list {*}$point [$buffer findITerm A]]
+}
+set top [build_trunk $trunk_sinks $levels]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root [add_buffer BUFx16f_ASAP7_75t_L clkbuf_root \
+  [free_center [list [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]]]
+[$root findITerm A] connect $root_net
+drive [[$root findITerm Y] getNet] [list $top]
+puts "cts: trunk of $levels levels, $trunk_index buffers"
+global_connect
+
+# Legalize the tree
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Trim the tree by cell size
+# Each level is evened out in turn, from the bottom of the trunk to the leaves: a driver whose
+# loads are reached more than trim_step ps after the level's mean moves one size up its ladder,
+# and one that is as early moves one size down. Sizes only change, so the branches keep their
+# stages and wires. Times are the late arrivals at the slow corner.
+set trim_step 4.0
+set ladders [dict create]
+foreach ladder {
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx2 ICGx3 ICGx4 ICGx5}
+} {
+  set cells [lmap cell $ladder { string cat $cell _ASAP7_75t_L }]
+  foreach cell $cells { dict set ladders $cell $cells }
+}
+proc load_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   return [expr {$sum / [llength $pins]}]
 }
-set skew_index 0
-set groups [leaf_groups]
-for {set round 1} {$round <= 6} {incr round} {
-  # Legalize first, so that each round times the delay buffers where they will stay
-  detailed_placement
-  estimate_parasitics -placement
-  set all_pins {}
-  foreach group $groups { lappend all_pins {*}[lindex $group 2] }
-  set mean [pins_mean $all_pins]
-  if {$round == 1} { set target [expr {$mean + 20.0}] }
-  set delayed 0
-  set removed 0
+set trim_levels [dict create trunk {} gate {} leaf {}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_trunk_1_* $name]} {
+    dict lappend trim_levels trunk [list $inst [load_pins $inst]]
+  } elseif {[string match clkbuf_free_* $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend trim_levels gate [list $inst [load_pins $inst]]
+  } elseif {[string match clkbuf_leaf_* $name]} {
+    dict lappend trim_levels leaf [list $inst [load_pins $inst]]
+  }
+}
+foreach {level round} {trunk 1 trunk 2 gate 1 gate 2 leaf 1 leaf 2} {
+  set errors {}
+  set all {}
+  foreach driver [dict get $trim_levels $level] {
+    lassign $driver inst pins
+    lappend errors [mean_arrival $pins]
+    lappend all {*}$pins
+  }
+  set mean [mean_arrival $all]
+  set resized 0
   set low 0.0
   set high 0.0
-  foreach group $groups {
-    lassign $group net driver pins
-    set error [expr {[pins_mean $pins] - $target}]
+  foreach driver [dict get $trim_levels $level] arrival $errors {
+    set inst [lindex $driver 0]
+    set error [expr {$arrival - $mean}]
     set low [expr {min($low, $error)}]
     set high [expr {max($high, $error)}]
-    if {$error > 20.0} {
-      # Take back a delay buffer of an earlier round where the leaf has overshot
-      set input_net [[$driver findITerm A] getNet]
-      set skew_buffer NULL
-      foreach iterm [$input_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match clkbuf_skew_* [[$iterm getInst] getName]]} {
-          set skew_buffer [$iterm getInst]
-        }
-      }
-      if {$skew_buffer ne "NULL"} {
-        set upstream [[$skew_buffer findITerm A] getNet]
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $upstream
-        odb::dbInst_destroy $skew_buffer
-        odb::dbNet_destroy $input_net
-        incr removed
-      }
-      continue
-    }
-    if {$error >= -12.0} continue
-    lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name "clkbuf_skew_$skew_index" -net_name "clknet_skew_$skew_index"
-    [[$driver findITerm A] getNet] setSigType CLOCK
-    incr skew_index
-    incr delayed
+    if {abs($error) <= $trim_step} continue
+    set ladder [dict get $ladders [[$inst getMaster] getName]]
+    set index [expr {[lsearch $ladder [[$inst getMaster] getName]] + ($error > 0 ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $ladder]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
+    incr resized
   }
-  puts [format "cts: leaf balance round %d: register mean %.1f ps, leaves %+.1f to %+.1f ps from %.1f; %d delayed, %d taken back" \
-    $round $mean $low $high $target $delayed $removed]
+  puts [format "cts: trim round %d, %s level: loads %+.1f to %+.1f ps about %.1f, %d resized" \
+    $round $level $low $high $mean $resized]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the macros on the register tree
-# Each macro gets a leaf buffer of its own beside it, driven by the ungated tree net that brings
-# its clock pins nearest the registers' mean arrival. The arrival at a macro is predicted as the
-# net's own, plus about 28 ps for the buffer, plus 0.6 ps for each um of wire from the net's
-# nearest load (M5 estimate); the choice is then corrected twice by each macro's measured error.
-# No net takes more than two macro buffers.
-# Hung on the nets that feed leaf buffers, as in the first pass, the macros took the arrival of
-# the clock gates' inputs (215 to 370 ps at the slow corner, against a register mean of 380), and
-# hold repair filled the gap with 9,068 buffers. Hung on nets at the mean arrival less a buffer
-# but far away, they came 20 to 97 ps late.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc ungated_tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} { lappend nets {*}[ungated_tree_nets $output] }
-  }
-  return $nets
-}
-proc net_driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-  }
-  return ""
-}
-proc mean_register_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-proc macro_arrival {iterms} {
-  set latest 0.0
-  foreach iterm $iterms {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-set register_mean [mean_register_arrival]
-foreach item $macro_clocks {
-  lassign $item iterm root_name
-  break
-}
-set candidates {}
-foreach net [ungated_tree_nets [$block findNet $root_name]] {
-  set pin [net_driver_pin $net]
-  if {$pin eq ""} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
-  }
-  if {[llength $loads] == 0} continue
-  lappend candidates [list $net [get_property $pin arrival_max_rise] $loads]
-}
-puts [format "cts: register mean arrival %.1f ps, %d ungated tree nets to hang macros on" \
-  $register_mean [llength $candidates]]
-set macro_pins {}
-foreach item $macro_clocks {
-  lassign $item iterm root_name
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
+# Save the built tree for repair trials
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
 
-# Pick the net whose predicted arrival at (x, y) lies nearest the target
-# A distance term of 0.05 ps per um breaks ties towards shorter wires.
-proc pick_net {x y target} {
-  global candidates taken
-  set best {}
-  set best_cost 0
-  foreach candidate $candidates {
-    lassign $candidate net arrival loads
-    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
-    set distance -1
-    foreach load $loads {
-      lassign [$load getLocation] load_x load_y
-      set d [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
-      if {$distance < 0 || $d < $distance} { set distance $d }
-    }
-    set predicted [expr {$arrival + 28.0 + 0.6 * $distance}]
-    set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
-    if {$best eq {} || $cost < $best_cost} {
-      set best [list $net $predicted $distance]
-      set best_cost $cost
-    }
-  }
-  if {$best eq {}} {
-    error "cts: no ungated tree net left to hang a macro on"
-  }
-  return $best
-}
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set taken {}
-set hung {}
-set index 0
-dict for {inst iterms} $macro_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  if {!$found} {
-    set box [$inst getBBox]
-    set x [$box xMin]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  lassign [pick_net $x $y $register_mean] net predicted distance
-  dict incr taken [$net getName]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
-  set leaf [odb::dbNet_create $block "clknet_macro_$index"]
-  $leaf setSigType CLOCK
-  $buffer setLocation [expr {max($x - 2000, [[$block getCoreArea] xMin])}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  foreach iterm $iterms {
-    $iterm connect $leaf
-  }
-  dict set hung [$inst getName] [list $buffer $net $predicted $x $y $iterms]
-  incr index
-}
-
-# Correct each macro by its measured error
-for {set round 1} {$round <= 2} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  dict for {name item} $hung {
-    lassign $item buffer net predicted x y iterms
-    set error [expr {[macro_arrival $iterms] - $predicted}]
-    set actual [macro_arrival $iterms]
-    if {abs($actual - $register_mean) <= 15.0} continue
-    dict incr taken [$net getName] -1
-    lassign [pick_net $x $y [expr {$register_mean - $error}]] new_net new_predicted distance
-    dict incr taken [$new_net getName]
-    if {$new_net eq $net} continue
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $new_net
-    dict set hung $name [list $buffer $new_net [expr {$new_predicted + $error}] $x $y $iterms]
-    incr moved
-  }
-  puts "cts: round $round moved $moved macro buffers"
-}
-estimate_parasitics -placement
-dict for {name item} $hung {
-  lassign $item buffer net predicted x y iterms
-  puts [format "cts: %s on its own buffer from %s, clock at %.1f ps (register mean %.1f)" \
-    $name [$net getName] [macro_arrival $iterms] $register_mean]
-}
-global_connect
-estimate_parasitics -placement
-repair_clock_nets
-
-# Legalize the tree, then fix it in place
-# In B4 the legalizations after hold repair moved the balanced delay buffers again (port
-# registers 102 ps after the mean at global route, against 460 ps at most here). Every cell that
-# drives a clock net is therefore FIRM from here on.
-detailed_placement
+# Fix the tree in place
+# Every cell that drives a clock net is FIRM from here on, so that hold repair and the later
+# legalizations place their cells around the balanced tree.
 set fixed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -418,7 +525,9 @@ report_corners cts_after_design_repair
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $hold_cells
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 15 -verbose
+puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
 set_dont_use $hold_cells
 report_corners cts_after_repair
 
@@ -450,7 +559,7 @@ foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
     if {[$iterm isOutputSignal]} continue
     [[$iterm getInst] getMaster] getName
   }]
-  if {[llength $loads] == 0 || [llength [lsearch -all -inline -not $loads BUF*]] > 0} continue
+  if {[llength $loads] == 0 || [llength [lsearch -all -inline -regexp -not $loads {^(BUF|ICG)}]] > 0} continue
   $net setNonDefaultRule $trunk_ndr
   incr trunk_nets
 }
