@@ -6,36 +6,57 @@ cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-8}"
 # The kit's models are found under the flow, at the Makefile's default place unless set
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+logs=build/ci
+mkdir -p "$logs"
 passed=0
 failed=0
 
-step() {
+# Start a check in the background with its own log
+start() {
   local name="$1"
   shift
-  echo "ci: running $name"
-  local started=$SECONDS
-  if "$@"; then
+  echo "ci: starting $name"
+  (
+    started=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1
+    echo "$? $((SECONDS - started))" > "$logs/$name.status"
+  ) &
+}
+
+# Wait for a check and report it
+finish() {
+  local name="$1"
+  while [ ! -f "$logs/$name.status" ]; do sleep 5; done
+  read -r status seconds < "$logs/$name.status"
+  tail -n 40 "$logs/$name.log"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - started)) s"
+    echo "ci: $name passed in $seconds s"
   else
     failed=$((failed + 1))
-    echo "ci: $name FAILED after $((SECONDS - started)) s"
+    echo "ci: $name FAILED after $seconds s"
   fi
 }
 
-# Place the design through global placement and hold it to the floorplan targets
-step flow make flow-ci NUM_CORES="$cores"
+rm -f "$logs"/*.status
 
-# Judge function: lock, design, bench, coverage, mutants and the recorded faults
-step function signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants,faults \
-  -j "$cores" --out build/signoff/ci_function
+# Run the function checks beside the flow
+# The flow takes most of the wall time on its own threads, so the bench, coverage and mutant
+# runs of both the frozen design and the ECO'd copy go alongside it on a few threads each.
+start flow make flow-ci NUM_CORES="$cores"
+start function signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants,faults \
+  -j 3 --out build/signoff/ci_function
+start eco make eco-check
+start fourstate scripts/fourstate.sh
+finish function
+finish eco
+finish fourstate
+finish flow
 
 # Judge constraints and taps on the placed database
-step early signoff run signoff/rename.toml --early build/flow/3_place.odb \
+start early signoff run signoff/rename.toml --early build/flow/3_place.odb \
   -j "$cores" --out build/signoff/ci_early
-
-# Check for unknown control outputs after reset
-step fourstate scripts/fourstate.sh
+finish early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
