@@ -42,9 +42,10 @@ rm -f "$logs"/*.status
 
 # Run the function checks beside the flow
 # The flow takes most of the wall time on its own threads, so the bench, coverage and mutant
-# runs of both the frozen design and the ECO'd copy go alongside it on a few threads each.
+# runs of both the frozen design and the ECO'd copy go alongside it on a few threads each. The
+# recorded faults run on the placed database, so they wait for the flow.
 start flow make flow-ci NUM_CORES="$cores"
-start function signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants,faults \
+start function signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants \
   -j 3 --out build/signoff/ci_function
 start eco make eco-check
 start fourstate scripts/fourstate.sh
@@ -53,10 +54,12 @@ finish eco
 finish fourstate
 finish flow
 
-# Judge constraints and taps on the placed database
+# Judge constraints and taps on the placed database, and run the recorded faults on it
 start early signoff run signoff/rename.toml --early build/flow/3_place.odb \
   -j "$cores" --out build/signoff/ci_early
 finish early
+start faults signoff run signoff/rename.toml --only faults -j "$cores" --out build/signoff/ci_faults
+finish faults
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
