@@ -79,7 +79,7 @@
                count++;
              end else begin
                set_lane(group, l, {chance(50), 1'(1 - c), 5'(random_below(32))}, group.uop[l][13:7],
-@@ -1405,6 +1440,7 @@
+@@ -1503,6 +1538,7 @@
          if (other != 0) begin
            fail($sformatf("tag-stall counter of the unused class is %0d", other));
          end
@@ -87,7 +87,7 @@
        end
      endtask
  
-@@ -1543,6 +1579,7 @@
+@@ -1641,6 +1677,7 @@
          fail($sformatf("R0 downstream stall counter reads %0d", value));
        end
        audit_registers(0);
@@ -95,7 +95,7 @@
      endtask
  
      // 31 groups in flight, then a flush of the oldest
-@@ -1592,6 +1629,7 @@
+@@ -1690,6 +1727,7 @@
        decode_mode = 0;
        retire_delay = 2;
        audit_registers(0);
@@ -103,7 +103,7 @@
      endtask
  
      // Reset in mid-traffic and an access on every port in the first cycle after reset
-@@ -1857,6 +1895,7 @@
+@@ -1955,6 +1993,7 @@
        if (value < 3 || value > 4) begin
          fail($sformatf("recovery counter reads %0d after one flush, expected 3 or 4", value));
        end
@@ -111,7 +111,7 @@
        audit_registers(0);
      endtask
  
-@@ -1911,6 +1950,208 @@
+@@ -2009,6 +2048,208 @@
        end
      endtask
  
@@ -320,7 +320,7 @@
    endclass
  
    rename_tests tests = new();
-@@ -1926,9 +2167,6 @@
+@@ -2024,9 +2265,6 @@
      if (random_state == 0) begin
        random_state = 1;
      end
@@ -330,7 +330,7 @@
      $display("rename_tb: test %s seed %0d period %0.3f ns", test_name, seed_value, period_ns);
      case (test_name)
        "workload": tests.test_workload();
-@@ -1941,6 +2179,7 @@
+@@ -2039,6 +2277,7 @@
        "reset": tests.test_reset();
        "regport": tests.test_regport();
        "random": tests.test_random();

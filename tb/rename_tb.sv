@@ -1337,6 +1337,103 @@ module rename_tb;
       end
     endtask
 
+    // Read a register sampled at the given edge, with the port idle before it
+    task read_at(logic [7:0] address, longint edge_index, logic [31:0] expected);
+      while (edge_now < edge_index - 1) begin
+        tick();
+      end
+      if (register_busy || register_queue.size() > 0 || edge_now != edge_index - 1) begin
+        fail($sformatf("bench: register port not free for a read of 0x%h sampled at edge %0d", address, edge_index));
+      end
+      register_queue.push_back('{write: 0, address: address, data: '0, has_expected: 1, expected: expected, exact: 1});
+      tick();
+      if (register_sample_edge != edge_index) begin
+        fail($sformatf("bench: read of 0x%h sampled at edge %0d, planned for %0d", address, register_sample_edge,
+                       edge_index));
+      end
+    endtask
+
+    // Window count once the refill after the restore has read this many ring words
+    function int refilled_count(int c, int words);
+      int count;
+      count = 8 * words - int'(model.head[c] % 8);
+      return int'(model.ring_count(c)) < count ? int'(model.ring_count(c)) : count;
+    endfunction
+
+    // Flush while one class pops ten tags a cycle, so its window is refilling at F0
+    // The window count of that class must read zero from F1 to F3, because the flush empties the window at F1 and
+    // no refill lands before F4. The other class pops nothing, so its count at F4 to F6 follows from the two refill
+    // reads at F3 and F4.
+    task flush_refill();
+      int     delays [6] = '{0, 0, 0, 1, 2, 3};
+      int     reads [6] = '{1, 2, 3, 1, 2, 1};
+      int     first;
+      int     first_lane;
+      int     second;
+      int     second_lane;
+      int     other;
+      longint flush_edge;
+      for (int c = 0; c < 2; c++) begin
+        other = 1 - c;
+        for (int variant = 0; variant < 6; variant++) begin
+          stream_settings();
+          class_mode = 0;
+          fp_percent = c * 100;
+          destination_percent = 100;
+          branch_every_group = 1;
+          retire_mode = Hold;
+          wait_dispatches(8);
+          while (register_busy || register_queue.size() > 0) begin
+            tick();
+          end
+
+          // Flush the youngest group while the pipeline is full
+          first = youngest_group();
+          first_lane = 2 + random_below(8);
+          flush_now(first, first_lane);
+          if (seen_dispatch_valid !== 1'b1) begin
+            fail("bench: no group taken by dispatch at the flush edge, so R0 may not be popping");
+          end
+
+          // Flush again during the recovery, the same group at a lower lane or the group before it
+          if (delays[variant] > 0) begin
+            run_ticks(delays[variant] - 1);
+            if (variant % 2 == 1) begin
+              second = first;
+              second_lane = random_below(first_lane + 1);
+            end else begin
+              second = model.inflight[model.inflight.size() - 2];
+              second_lane = random_below(model.record[second].last_lane + 1);
+              while (!model.record[second].lane_valid[second_lane]) begin
+                second_lane = random_below(model.record[second].last_lane + 1);
+              end
+            end
+            flush_now(second, second_lane);
+            $display("rename_tb: flush: class %0d refilling, group %0d lane %0d, then group %0d lane %0d at F%0d, window read at F%0d",
+                     c, first, first_lane, second, second_lane, delays[variant], reads[variant]);
+          end else begin
+            $display("rename_tb: flush: class %0d refilling, group %0d lane %0d, window read at F%0d", c, first,
+                     first_lane, reads[variant]);
+          end
+          flush_edge = edge_now;
+
+          // Read the emptied window, then the other class after its refill
+          read_at(c == 0 ? 8'h13 : 8'h1B, flush_edge + reads[variant], '0);
+          read_at(other == 0 ? 8'h13 : 8'h1B, flush_edge + reads[variant] + 3,
+                  32'(refilled_count(other, reads[variant] == 1 ? 2 : 4)));
+          while (register_busy) begin
+            tick();
+          end
+
+          run_ticks(12);
+          decode_mode = 0;
+          retire_mode = Prompt;
+          retire_delay = 1;
+          audit_registers(0);
+        end
+      end
+    endtask
+
     task test_flush();
       int worst;
       start_run();
@@ -1345,6 +1442,7 @@ module rename_tb;
       flush_offset_seven();
       flush_replay();
       flush_restart();
+      flush_refill();
       worst = 0;
       foreach (flush_latencies[i]) begin
         if (flush_latencies[i] > worst) begin
