@@ -2,6 +2,7 @@
 
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
+ECO_SYNTH ?= $(ECO_BUILD)/synth
 ECO_COPIED = rtl model tb sim tests
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_KEY_FILES = design.json $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f))
@@ -38,3 +39,93 @@ $(ECO_BUILD)/src.done: $(ECO_BUILD)/src.key
 # Function checks of the ECO copy
 eco-check: eco-src
 	signoff run signoff/rename_eco.toml --only lock,design,bench,coverage,mutants -j 2 --out $(ECO_BUILD)/signoff
+
+# Layout ECO on a routed database
+# ZERO_DEST_IN names the folder of the routed database (6_final.odb, with the finish stage's SPEF
+# for each corner) and ZERO_DEST_OUT the ECO's own folder. The global step edits, places, repairs
+# and routes globally. The detailed step routes the touched nets in detail, fills the rows and
+# writes the database and the netlist.
+ZERO_DEST_IN ?= build/backend
+ZERO_DEST_OUT ?= build/eco/backend
+ZERO_DEST_ORFS = $(ORFS) \
+	WORK_HOME=$(CURDIR)/$(ZERO_DEST_OUT) \
+	RESULTS_DIR=$(CURDIR)/$(ZERO_DEST_OUT) \
+	LOG_DIR=$(CURDIR)/$(ZERO_DEST_OUT)/logs \
+	REPORTS_DIR=$(CURDIR)/$(ZERO_DEST_OUT)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(ZERO_DEST_OUT)/objects
+ZERO_DEST_SCRIPT = $(CURDIR)/$(ZERO_DEST_OUT)/scripts/eco_zero_dest.tcl
+
+.PHONY: eco-layout eco-layout-global eco-count
+
+eco-layout-global: $(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb
+eco-layout: $(ZERO_DEST_OUT)/7_zero_dest.odb
+
+# Run a copy of the script taken at the start, so that it can be edited during a long route
+$(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb: $(ZERO_DEST_IN)/6_final.odb $(ZERO_DEST_IN)/6_final_slow.spef \
+		$(ZERO_DEST_IN)/6_final_fast.spef flow/scripts/eco_zero_dest.tcl
+	mkdir -p $(ZERO_DEST_OUT)/scripts
+	cp flow/scripts/eco_zero_dest.tcl $(ZERO_DEST_SCRIPT)
+	$(ZERO_DEST_ORFS) run RUN_SCRIPT=$(ZERO_DEST_SCRIPT) RUN_LOG_NAME_STEM=7_1_zero_dest_grt \
+		ZERO_DEST_STEP=global ZERO_DEST_DB=$(abspath $(ZERO_DEST_IN))/6_final.odb
+
+$(ZERO_DEST_OUT)/7_zero_dest.odb: $(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb
+	$(ZERO_DEST_ORFS) run RUN_SCRIPT=$(ZERO_DEST_SCRIPT) RUN_LOG_NAME_STEM=7_zero_dest \
+		ZERO_DEST_STEP=detailed ROUTE_END_ITER=$(ROUTE_END_ITER)
+
+# Count the instances that the ECO touched against the frozen database
+# COUNT_DB may name the global step's database while the detailed route is still to run.
+COUNT_FROZEN_DB ?= $(ZERO_DEST_IN)/6_final.odb
+COUNT_DB ?= $(ZERO_DEST_OUT)/7_zero_dest.odb
+eco-count:
+	COUNT_FROZEN_DB=$(COUNT_FROZEN_DB) COUNT_DB=$(COUNT_DB) openroad -no_init -no_splash -exit scripts/count_touched.tcl
+
+# Final database, parasitics and GDS of the ECO
+# The ECO's routed database goes through the back end's own finishing stage and GDS target.
+ZERO_DEST_REAL = $(realpath $(ZERO_DEST_OUT))
+.PHONY: eco-finish eco-gds eco-views eco-own-checks eco-signoff
+eco-finish: $(ZERO_DEST_OUT)/6_final.odb
+eco-gds: $(ZERO_DEST_OUT)/6_final.gds
+
+$(ZERO_DEST_IN)/6_final_slow.spef $(ZERO_DEST_IN)/6_final_fast.spef: $(ZERO_DEST_IN)/6_final.odb ;
+
+$(ZERO_DEST_OUT)/6_final.odb: $(ZERO_DEST_OUT)/7_zero_dest.odb flow/scripts/finish.tcl
+	cp $(ZERO_DEST_OUT)/7_zero_dest.odb $(ZERO_DEST_OUT)/5_3_eco.odb
+	$(ZERO_DEST_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=6_final
+
+$(ZERO_DEST_OUT)/6_final.gds: $(ZERO_DEST_OUT)/6_final.odb
+	$(ORFS) WORK_HOME=$(ZERO_DEST_REAL) RESULTS_DIR=$(ZERO_DEST_REAL) LOG_DIR=$(ZERO_DEST_REAL)/logs \
+		REPORTS_DIR=$(ZERO_DEST_REAL)/reports OBJECTS_DIR=$(ZERO_DEST_REAL)/objects do-gds
+
+# Hand-off views of the ECO
+eco-views: $(ZERO_DEST_OUT)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ZERO_DEST_OUT) VIEWS_BUILD=$(ECO_BUILD)/views
+
+# Own checks of the ECO
+# The scan chains are those of the frozen database, since the ECO adds no flop.
+eco-own-checks: $(ZERO_DEST_OUT)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan FLOW_BUILD=$(ZERO_DEST_OUT) \
+		CHECK_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb
+	$(MAKE) --no-print-directory clock-report BACKEND_BUILD=$(ZERO_DEST_OUT) \
+		CLOCK_REPORT_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb
+	SCAN_SHIFT_DIR=$(ECO_BUILD)/scan_shift FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh \
+		$(ZERO_DEST_OUT)/6_final.v $(ZERO_DEST_IN)/reports/3_scan_chains.rpt
+	$(MAKE) --no-print-directory eco-count COUNT_DB=$(ZERO_DEST_OUT)/6_final.odb
+
+# Sign-off of the ECO
+ECO_SIGNOFF_OUT ?= build/signoff/rename_eco
+eco-signoff: $(ZERO_DEST_OUT)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
+	signoff run signoff/rename_eco.toml -D frozen=$(ZERO_DEST_IN) -D eco=$(ZERO_DEST_OUT) -D synth=$(ECO_SYNTH) \
+		-j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory eco-own-checks
+
+# Synthesis of the ECO'd RTL, for sign-off's equivalence check against the ECO'd layout
+# The file list is read when the recipe runs, after the copy has been made.
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/1_2_yosys.v
+
+$(ECO_SYNTH)/1_2_yosys.v: $(ECO_BUILD)/src.done
+	rm -f $(ECO_SYNTH)/1_* $(ECO_SYNTH)/clock_period.txt $(ECO_SYNTH)/mem.json
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_SYNTH) RESULTS_DIR=$(CURDIR)/$(ECO_SYNTH) \
+		LOG_DIR=$(CURDIR)/$(ECO_SYNTH)/logs REPORTS_DIR=$(CURDIR)/$(ECO_SYNTH)/reports \
+		OBJECTS_DIR=$(CURDIR)/$(ECO_SYNTH)/objects \
+		VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" synth

@@ -111,40 +111,55 @@ scan-shift: $(BACKEND_BUILD)/6_final.odb
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, since a second corner loaded would
-# lend it its delays. The GDS and the SPEF are the back end's own.
+# lend it its delays. The GDS and the SPEF are the back end's own. VIEWS_FROM names the folder of
+# the final database (the ECO's views come from its own folder).
+VIEWS_FROM ?= $(BACKEND_BUILD)
 VIEWS_BUILD ?= build/views
-VIEWS_DB = $(CURDIR)/$(BACKEND_BUILD)/6_final.odb
+VIEWS_DB = $(CURDIR)/$(VIEWS_FROM)/6_final.odb
+VIEWS_ORFS = $(ORFS) \
+	WORK_HOME=$(CURDIR)/$(VIEWS_BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
+	LOG_DIR=$(CURDIR)/$(VIEWS_BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(VIEWS_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(VIEWS_BUILD)/objects
 .PHONY: views
 views: $(VIEWS_BUILD)/rename.lef $(VIEWS_BUILD)/rename_slow.lib $(VIEWS_BUILD)/rename_fast.lib \
-	$(VIEWS_BUILD)/rename.gds $(VIEWS_BUILD)/rename_slow.spef $(VIEWS_BUILD)/rename_fast.spef
+	$(VIEWS_BUILD)/rename_shift.sdc $(VIEWS_BUILD)/rename.gds $(VIEWS_BUILD)/rename_slow.spef \
+	$(VIEWS_BUILD)/rename_fast.spef
 
-$(VIEWS_BUILD)/rename.lef: $(BACKEND_BUILD)/6_final.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+$(VIEWS_BUILD)/rename.lef: $(VIEWS_FROM)/6_final.odb
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract \
 		VIEWS_STEP=abstract VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD)
 
-$(VIEWS_BUILD)/rename_%.lib: $(BACKEND_BUILD)/6_final.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) \
-		VIEWS_SPEF=$(CURDIR)/$(BACKEND_BUILD)/6_final_$*.spef
+$(VIEWS_BUILD)/rename_%.lib: $(VIEWS_FROM)/6_final.odb
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEWS_STEP=timing VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) \
+		VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) VIEWS_SPEF=$(CURDIR)/$(VIEWS_FROM)/6_final_$*.spef
 
-$(VIEWS_BUILD)/rename_%.spef: $(BACKEND_BUILD)/6_final.odb
+$(VIEWS_BUILD)/rename_shift.sdc: $(VIEWS_FROM)/6_final.odb
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_shift \
+		VIEWS_STEP=timing VIEWS_MODE=shift VIEWS_CORNER=slow VIEWS_DB=$(VIEWS_DB) \
+		VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) VIEWS_SPEF=$(CURDIR)/$(VIEWS_FROM)/6_final_slow.spef
+
+$(VIEWS_BUILD)/rename_%.spef: $(VIEWS_FROM)/6_final.odb
 	@mkdir -p $(VIEWS_BUILD)
-	cp $(BACKEND_BUILD)/6_final_$*.spef $@
+	cp $(VIEWS_FROM)/6_final_$*.spef $@
 
-$(VIEWS_BUILD)/rename.gds: $(BACKEND_BUILD)/6_final.gds
+$(VIEWS_BUILD)/rename.gds: $(VIEWS_FROM)/6_final.gds
 	@mkdir -p $(VIEWS_BUILD)
 	cp $< $@
 
 # Sign-off
 # The whole sign-off run on the final database, then the project's own checks of what sign-off
 # does not measure: the floorplan targets and chains, the clock arrivals, the scan shift and the
-# four-state reset.
+# four-state reset. The ECO is then made on the final database and signed off the same way.
 SIGNOFF_OUT ?= build/signoff/rename
 .PHONY: signoff own-checks
 signoff: gds
 	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(NUM_CORES) \
 		--out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-signoff ZERO_DEST_IN=$(BACKEND_BUILD)
 
 own-checks: $(BACKEND_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb

@@ -14,11 +14,20 @@ if {$::env(VIEWS_STEP) eq "timing"} {
     read_liberty $lib
   }
   set ::env(RENAME_VIEWS) 1
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $::env(VIEWS_MODE)
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEWS_SPEF)
+
+  # Write the shift mode's SDC alone
+  # The timing models are of the functional mode. The shift mode's constraints, with every figure
+  # resolved, are written in a session of their own.
+  if {$::SIGNOFF_MODE eq "shift"} {
+    write_sdc -no_timestamp $out/rename_shift.sdc
+    puts "views: wrote rename_shift.sdc"
+    exit
+  }
   write_timing_model -library_name rename_$corner $out/rename_$corner.lib
   # The SDC with every figure resolved, as this corner's session read it
   write_sdc -no_timestamp $out/rename_$corner.sdc
