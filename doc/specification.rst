@@ -823,7 +823,21 @@ configuration ``rename_eco`` on that copy.
 
 The ECO is taken on the closed database as the configuration ``rename_eco``.
 The outline, pins and macro placement are kept, at most 2% of the instances may
-be touched, and every target must be met again. To leave room for the change,
-local density beside R0's input, the pop counts and the map write enables is
-kept below the block's average. The RTL patch exists, and the layout ECO is a
-later step that has not been made yet.
+be touched, and every target must be met again.
+
+``make eco-layout`` runs ``flow/scripts/eco_zero_dest.tcl`` on the routed
+database named by ``ZERO_DEST_IN``. It finds each queue macro's read data by
+name, traces the fan-out of bit 6 and stops if it reaches any register other
+than R0's uop bit, the pop counts and the later lanes' offsets. In each lane it
+adds an OR5 of bits [4:0] and an OA21 with bit 5 and bit 6, in SLVT because the
+queue macros are clocked after the pop count registers, and moves every load of
+bit 6 to the new net, which takes the RTL's name ``queue_dest_valid``. Only the
+new cells are legalized, and only the nets whose pins changed, with those of the
+cells beside the new ones, are routed again. Timing, slew and capacitance at the
+change's endpoints are compared before and after the edit, and the new logic
+alone is repaired if the edit breaks them. ``make eco-finish eco-gds`` then take
+the result through the back end's finishing stage and GDS, ``make eco-count``
+counts the touched instances against the frozen database
+(``scripts/count_touched.tcl``, which also fails if a macro moved), and
+``make eco-signoff`` runs ``signoff run signoff/rename_eco.toml`` and the
+project's own checks on it.

@@ -197,25 +197,29 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$drt_args} result]
   set messages [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+  if {$attempt >= 5 || [llength $pins] == 0} {
     error "eco: detailed_route failed: $result"
   }
-  # The database keeps the escapes of bus brackets in its names, as the message prints them, so the
+  # Every pin that the router reports in one attempt loses its net's wires before the next. The
+  # database keeps the escapes of bus brackets in its names, as the message prints them, so the
   # cell is looked up under the printed name first and under the name without escapes second.
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: detailed_route found no access point on $pin, whose cell is not in the database"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  set net [$iterm getNet]
-  puts "eco: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: detailed_route found no access point on $pin, whose cell is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    puts "eco: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]

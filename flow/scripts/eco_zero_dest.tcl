@@ -167,22 +167,26 @@ if {$step eq "detailed"} {
     set failed [catch {detailed_route -output_drc $reports/7_zero_dest_drc.rpt -verbose 1 {*}$drt_args} result]
     set messages [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    if {$attempt >= 5 || [llength $pins] == 0} {
       error "zero_dest: detailed_route failed: $result"
     }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "zero_dest: detailed_route found no access point on $pin, whose cell is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "zero_dest: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    # Every pin that the router reports in one attempt loses its net's wires before the next
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "zero_dest: detailed_route found no access point on $pin, whose cell is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "zero_dest: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
 
