@@ -147,25 +147,39 @@ Hand-off views
 ==============
 
 The views below are produced by ``make views`` from the final database, each
-corner's Liberty model and SDC in an OpenROAD session of its own (a second
-corner loaded would lend the model its delays), from an SDC without a driving
-cell on the clock port. They have been written once, from run B6, whose route is
-not clean (one pass of the detailed router, with shorts that LVS finds) and which
-is not signed off: they serve to set up the chip's flow, not to close timing
-against. Each view will be delivered for the frozen design ``rename`` and for
-the ECO'd design ``rename_eco``.
+corner's Liberty model in an OpenROAD session of its own (a second corner loaded
+would lend the model its delays), from an SDC without a driving cell on the
+inputs. ``make eco-views`` writes the same set for the ECO'd design into
+``build/eco/views``. They were last written from run B7, whose route is not clean
+(one pass of the detailed router, with shorts that LVS finds) and which is not
+signed off, so they serve to set up the chip's flow and not to close timing
+against.
 
 =================  ==========================================================
 View               Contents
 =================  ==========================================================
 GDS                the layout
 LEF                the abstract, with the L outline, pins and obstructions
-Liberty            a timing model for each sign-off corner (slow and fast)
+Liberty            a timing model for the slow and the fast corner
 Netlist            the scan-inserted gate-level Verilog
-SPEF               the extracted parasitics
-SDC                the constraints of the ``func`` and ``shift`` modes
+SPEF               the extracted parasitics, one file for each corner
+SDC                the ``func`` constraints as each corner's session read
+                   them, and the ``shift`` constraints
 Pin order          the pins of each edge in order, with their layers
 =================  ==========================================================
+
+The timing models are written with the block's clock tree propagated, so every
+arc to and from a register carries the tree's insertion delay. In run B7 the
+registers' mean clock arrival is 295.5 ps at SS and 186.1 ps at FF
+(``scripts/clock_report.tcl``), and the macros' 317.0 ps and 202.5 ps. The port
+budgets of the interface (section Ports) are taken from the clock at the block's
+registers, not at its pin (the SDC names a register's clock pin as the reference
+of every port delay). Treat the block's ``core_clk`` pin as a clock sink with
+this insertion delay, so that the chip's registers on each boundary path are
+clocked together with the block's, and the outside part of the path then has
+the budget that the interface gives. The macros' timing and power
+come from typical-only models, so every figure that rests on them (macro paths,
+macro power and the IR drop near the macros) is an estimate.
 
 Power
 =====

@@ -35,6 +35,15 @@ B6 CTS  bed6943      clock tree    +0.9 / 0              -8.9 fast      not run 
 B6 GR   bed6943      global route  +6.0 / 0              +0.2 fast      0             not run  not read  63,465        not read  backend_third_pass
 B6 DR   bed6943      detail route  -24.0 / -174.7        -4.6 fast      0             53,613   not read  63,465        not read  backend_third_pass
 B6 SO   bed6943      sign-off      -24.0 / -174.7        -4.6 FF        0             fail     14,033    63,465        50.0%     backend_third_pass
+S6      d24b94a      synthesis     not timed             not run        not run       not run  11,928    53,937        not run   backend_fourth_pass
+P6      d24b94a      placement     +82.6 / 0             not run        not run       not run  13,049    55,709        46.5%     backend_fourth_pass
+B7a CTS d24b94a      clock tree    +1.2 / 0              +0.4 fast      not run       not run  not read  62,995        not read  backend_fourth_pass
+B7a GR  d24b94a      global route  +27.8 / 0             +1.2 fast      0             not run  not read  not read      not read  backend_fourth_pass
+B7 CTS  d24b94a      clock tree    +1.5 / 0              +8.9 fast      not run       not run  not read  61,620        not read  backend_fourth_pass
+B7 GR   d24b94a      global route  +7.1 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_fourth_pass
+B7 DR   d24b94a      detail route  -12.2 / -19.8         +0.5 fast      0             37,521   not read  61,651        not read  backend_fourth_pass
+B7 SO   d24b94a      sign-off      -12.2 / -19.8         +0.5 FF        0             fail     13,732    61,651        48.9%     backend_fourth_pass
+E1 GR   d24b94a+ECO  ECO global    +36.6 expected        +51.7 fast     0             not run  not read  61,671        not read  eco_zero_dest
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -46,3 +55,8 @@ there is the router's own marker count, and B6 DR's slack is OpenROAD's own extr
 finishing stage. B5 DR's database was not kept: its second pass had begun when it was stopped.
 B6 SO is the whole sign-off run; its DRC column reads fail for the deck, the router's rules and
 LVS, and its area is cells, taps and macros over the L from ``scripts/check_floorplan.tcl``.
+B7a is the old tree stage run on P6, to compare the two trees on one placement. B7's rows after
+GR come from the rebuild described in its record. B7 DR's slack is the finishing stage's own
+extraction. E1 is the ECO for integer register 0 on B7's final database; its GR row gives the
+slack expected at the change's endpoints after detailed routing (global-route estimates' change
+added to the extracted slack), not the block's worst.
