@@ -228,8 +228,8 @@ The macros still hang about 21 ps after the registers on average, and the worst 
 macro clocked 61 ps after its capturing register. Hold cells are 4,884 (B6: 6,213).
 
 The clock nets of B7's final database (``scripts/layout_picture.tcl`` with ``PICTURE_CLOCK=1``)
-show the trunk from the west pin and the leaves over their registers; the dense patch east of the
-lower arm is the retire and flush logic's gated leaves.
+show the trunk from the west pin and the leaves over their registers. The dense patch of leaf
+wiring at the east edge of the lower arm was not analysed in this pass.
 
 .. image:: b7_clock_tree.png
 

@@ -7,7 +7,7 @@ retire, and hands renamed groups to dispatch under credit flow control. It is on
 `rename`, on one clock, `core_clk`, at 800 MHz (1.25 ns) in ASAP7 at the SS corner, with 21 SRAM
 macros in an L-shaped outline whose northeast notch holds the branch-resolution unit.
 
-![Run B6, routed: placement density over the L-shaped core, macros in outline](runs/b6_final.png)
+![Run B7, routed: placement density over the L-shaped core, macros in outline](runs/b7_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst)
@@ -15,108 +15,117 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen at bed6943. The outline stated at RTL freeze (specification, section RTL freeze
-and outline: a die box of 187.866 by 187.92 um, die_area_um2 35,304, with a 75.114 by 75.06 um
-northeast notch) is the one the flow now builds.
+The RTL was frozen at bed6943 and changed once after freeze, at d24b94a: each unit now has its own
+copy of the reset register, sampled from `core_rst` at the same edge, because B6's worst setup
+path ran from the single reset register through 15 levels into the map entries (specification,
+section RTL change after freeze). The bench, equivalence, the gate-level runs and the four-state
+run pass on it. The outline stated at RTL freeze (a die box of 187.866 by 187.92 um,
+die_area_um2 35,304, with a 75.114 by 75.06 um northeast notch) is now a locked limit, and the
+flow builds it.
 
-**The design is routed but not signed off.** Run B6 (flow f0d93b3, with the ECO stage of fa0b6e7; [runs/backend_third_pass.rst](runs/backend_third_pass.rst))
-went from the frozen RTL through scan, the clock tree, global routing, one pass of the detailed
-router, extraction and GDS, and then through the whole `signoff run signoff/rename.toml` (both
-modes, slow, typical and fast corners). The first run, with no pending list, ended SIGNOFF FAIL
-(22 checks passed, 7 failed). Every failed item is now in `signoff/pending` with its figure and
-cause, and the second run, on the same database with that list, ends
-**SIGNOFF OPEN rename (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
-electrical** (22 min 19 s with `-j 12`). Its figures, equal to the first run's, are in
-[runs/signoff.csv](runs/signoff.csv). What is open, and why:
+**The design is routed but not signed off.** Run B7 (commit 52523cc for the flow and back end;
+[runs/backend_fourth_pass.rst](runs/backend_fourth_pass.rst)) went from that RTL through scan,
+the new clock tree, global routing, one pass of the detailed router, extraction and GDS, and then
+through the whole `signoff run signoff/rename.toml` (both modes; slow, typical and fast corners).
+Its run with the present `signoff/pending` and `--record` is in [runs/signoff.csv](runs/signoff.csv).
+What is open, and why:
 
-- **Routing, DRC and LVS.** The detailed router needs hours of passes at this design's congestion
-  (B3's second pass took 2.5 hours), so B6 was routed with one pass and carries 53,613 router
-  markers, 1,791 shorts that LVS traces (one joins VDD and VSS), and 3,307 judged DRC markers in
-  the 73 windows the deck drew, 96% of them at a router marker. Spreading the placement
-  (density 0.50, one free site beside each cell) took the first pass's markers from 70,328 (B5)
-  to 53,613. The supply grid's 7,236 via stacks from the M2 rails to the M9 straps draw markers
-  on M3 and M6; most of M2's are at the cells' pins.
-- **IR drop:** 6.5% on VDD and 10.5% on VSS (limit 3%), worst at the top row of queue macros.
-  The grid is to be rebuilt with straps between M2 and M9.
-- **Timing:** setup -24.0 ps at SS (19 endpoints), hold -2.7 ps at TT and -4.6 ps at FF, and 163
-  slew misses at SS. On B6 the ECO stage's repair reached +5.5 ps of setup and +5.2 ps of hold in
-  its own timing, before routing, but its router pass over the dirty database ran as long as the
-  route itself and was stopped, so the final database is the routed one without the ECO.
-- **Clock slew:** 373 register clock pins over 60 ps at TT (worst 184 ps). 87 of 2,044 clock nets
-  reach a load over 50 um from their driver (up to 145 um); B5 was not measured this way.
+- **Routing, DRC and LVS.** The detailed router needs many passes at this design's congestion, and
+  B7 was routed with one (`ROUTE_END_ITER=0`, 83 minutes on 6 threads). It left 37,521 markers
+  (B6: 53,613), which give 1,348 shorts in LVS (one joins VDD and VSS through two signal nets) and
+  2,560 judged deck markers. M2's markers are end-of-line keep-outs and shorts at the cells' pins.
+  On M6 almost all markers lie at the vias that join the macros' M5 straps to the M8 strap in every
+  rail gap, 8,946 such stacks over the macros; a sparser macro grid is the next pass's first
+  change. An uncapped route did not fit beside the capped one in the machine's memory and was
+  stopped at 70% of its first pass.
+- **Setup at SS:** -12.2 ps at 4 endpoints, from a rename log macro clocked 61 ps after the map
+  entries that capture its read data. **Slew at SS:** 17 pins up to 339.7 ps. The ECO stage's
+  repair fixes both (7 endpoints, 10 cells), but its router pass over the uncleaned database runs
+  as long as a route and was stopped, so B7's final database is the routed one without it.
 
-Passed on B6: lock, design, bench, coverage, mutants, gatesim (synthesized and final netlists),
-size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, power
-(127 mW on the workload at TT), sdc, constrained, exceptions, goals, faults; antenna is N/A
-(the kit has no antenna rules). Port registers' clock arrivals lie within 60.4 ps of their mean
-at SS (limit 62.5 ps). The project's own checks on B6's final database pass: floorplan targets
-and chains, the clock report, the scan shift of all 16 chains on the final netlist, and the
-four-state run.
+Closed in B7 against B6: IR drop (VDD 2.52%, VSS 2.45%, limit 3%; a new grid with M8 in every
+rail gap and M9 every 2.5 um, and bumps centred on the die), clock slew at TT (worst 38.2 ps,
+limit 60 ps; a tree built by the stage itself, with a trunk and no delay chains), and hold at
+every corner (+0.5 ps at FF, 4,884 hold cells against 6,213). Passed on B7: lock, design, bench,
+coverage, mutants, gatesim (synthesized and final netlists), size, equiv, rtl, structure,
+crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
+exceptions, goals, faults; antenna is N/A (the kit has no antenna rules). The project's own
+checks pass on B7's final database: the floorplan check, the clock report, the scan shift of all
+16 chains on the final netlist and the four-state run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 10 uops per cycle | 10.0 (`FIGURE uops_per_cycle`) | sign-off bench on B6, RTL bed6943 |
+| Throughput | 10 uops per cycle | 10.0 | sign-off bench on B7, RTL d24b94a |
 | Decode to dispatch | at most 7 cycles | 6 | same |
 | Flush to first renamed group | at most 9 cycles | 8 | same |
-| Setup at SS, routed | 0 or better | **-24.0 ps WNS, -174.7 ps TNS (miss)** | sign-off on B6, flow fa0b6e7 |
-| Hold at FF / TT, routed | 0 or better | **-4.6 / -2.7 ps (miss)** | sign-off on B6 |
-| Setup at SS, global route | 0 or better | +6.0 ps WNS, 0 TNS | B6 GR, flow f0d93b3 |
-| Port registers' clock arrival from their mean | within 62.5 ps (5% of the period) | 60.4 ps at SS (sign-off); 52.4 ps at SS and 52.3 at FF (`scripts/clock_report.tcl`, extracted) | B6 final |
-| Clock slew at TT | at most 60 ps | **184.4 ps (miss, 373 pins)** | sign-off on B6 |
-| Slew at SS | at most 320 ps | **392 ps (miss, 163 pins)** | sign-off on B6 |
-| IR drop, bumps as sources | at most 3% per rail | **VDD 6.5%, VSS 10.5% (miss)** | sign-off on B6 |
-| DRC, routing, LVS | clean | **fail: 53,613 router markers, 1,791 shorts** | sign-off on B6 |
-| Power | (reported) | 127 mW at TT on the workload | sign-off on B6 |
-| Cells | about 50,000 | 53,477 synthesized; 63,465 placed and routed (9,077 SLVT) | sign-off on B6 |
-| Die area (bounding box) | 35,304 um2 as stated at RTL freeze | 35,303.8 um2 (187.866 x 187.92 um) | sign-off on B6 |
-| Utilization over the L-shaped core | 46% at RTL freeze | 46.5% placed; 50.0% routed (own script) | B6 |
-| SLVT share | at most 32% of cells | 14.3% (own script) | B6 final |
-| Wire length | (reported) | 959,045 um | sign-off on B6 |
+| Setup at SS, routed | 0 or better | **-12.2 ps WNS, -19.8 ps TNS (miss, 4 endpoints)** | sign-off on B7, 52523cc |
+| Hold at SS / TT / FF, routed | 0 or better | +17.7 / +15.8 / +0.5 ps | sign-off on B7 |
+| Setup at SS, global route | 0 or better | +7.1 ps WNS, 0 TNS | B7 GR |
+| Port registers' clock arrival from their mean | within 62.5 ps (5% of the period) | 36.1 ps at SS (sign-off's port skew); 56.9 ps at SS and 40.3 at FF (`scripts/clock_report.tcl`, extracted) | B7 final |
+| Clock slew at TT | at most 60 ps | 38.2 ps | sign-off on B7 |
+| Slew at SS | at most 320 ps | **339.7 ps (miss, 17 pins)** | sign-off on B7 |
+| IR drop, bumps as sources | at most 3% per rail | VDD 2.52%, VSS 2.45% | sign-off on B7 |
+| DRC, routing, LVS | clean | **fail: 37,521 router markers, 2,560 judged deck markers, 1,348 shorts** | sign-off on B7 |
+| Power | (reported) | 125.0 mW at TT on the workload | sign-off on B7 |
+| Cells | about 50,000 | 53,916 synthesized; 61,651 placed and routed (9,446 SLVT, 4,884 hold cells) | sign-off on B7 |
+| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 (187.866 x 187.92 um) | sign-off on B7 |
+| Utilization over the L-shaped core | 46% at RTL freeze | 46.5% placed; 48.9% routed (own script) | B7 |
+| SLVT share | at most 32% of cells | 15.3% (own script) | B7 final |
+| Wire length | (reported) | 942,999 um | sign-off on B7 |
 
-`make signoff` (clean checkout to GDS, then every check) has not been timed: with the router's
-default of passes until clean, it would not end at this congestion. B6's stages took, on 6 to 14
-threads: floorplan to global placement 12 min, stitch and detailed placement 3 min, tree 16 min,
-global route 8 min, one router pass 45 min (14 threads), extraction and GDS 5 min, and the
-sign-off run 36 min (`-j 14`).
-
-`FIRST_HALF_LANES` is 5: of 4, 5 and 6 lanes it gives the fewest cells (runs S2 to S4 in
-[runs/half_lanes.rst](runs/half_lanes.rst)). All three are 7 to 8% above the 50,000-cell estimate.
-The design is neither padded nor cut to meet it.
+`make signoff` (clean checkout to GDS, then every check) has not been timed in one run: with the
+router's default of passes until clean it would not end at this congestion. B7's stages took on 8
+threads: synthesis 6 min, floorplan to global placement 16 min (the CI run), stitch and detailed
+placement 3 min, tree 11 min, global route 7 min; one router pass 83 min (6 threads), extraction
+and GDS 6 min, and the sign-off run 50 min (`-j 6`, beside other runs). The ECO for integer
+register 0 is described below.
 
 What `make ci` checks and what it does not:
 
-- `signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants,faults` passes. The 11
-  bench runs pass in about 2 s of simulation. Coverage is above 90% of lines and branches. Mutants
-  meet both bars, with these survivors listed here. A reset value of `landing_odd` in the free list
-  and an inverted write clock of a free-list ring macro change no output under any legal input (the
-  first writes a window word that is never counted, the second moves a write half a cycle earlier
-  on a word that is never read at that edge). Bits 20 and 29 of two 32-bit counters need 2^20 and
-  2^29 events and are out of reach of a short bench.
+- `signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants` passes, and so does
+  the same run on the ECO'd copy (`make eco-check`, which applies the patches in eco/ to a copy in
+  build/eco/src). The bench runs pass in a few seconds of simulation each. Coverage is above 90% of
+  lines and branches. Mutants meet both bars, with these survivors listed here. A reset value of
+  `landing_odd` in the free list and an inverted write clock of a free-list ring macro change no
+  output under any legal input (the first writes a window word that is never counted, the second
+  moves a write half a cycle earlier on a word that is never read at that edge). Bits 20 and 29 of
+  two 32-bit counters need 2^20 and 2^29 events and are out of reach of a short bench.
+- On the ECO'd copy, the review draw `--seed 2` leaves three more survivors, and none of them
+  changes an output under legal inputs, so no test was added for them. The argument for each was
+  worked out from the RTL and the specification, and the mutant bench was run with each mutant on
+  (`random` at seeds 1 to 60 and ten other tests at seeds 3 to 7), all passing:
+  - `r0_branch` stuck at 1 in the checkpoint write enable writes a checkpoint at every pop. The
+    extra write goes to the word of the group that leaves R0, which is 1 to 30 groups younger than
+    any group in flight, so it never reaches a word that a legal flush reads before that word's own
+    branch group rewrites it, and no group leaves R0 while the flush register is high.
+  - The write enable of log macro 2 (lanes 4 and 5) stuck at 1 rewrites the word of the group held
+    in dispatch at every edge. That word either already holds those bits or belongs to a group that
+    has not been dispatched, which is neither a live log word nor the word that recovery replays,
+    and it is written in full when that group is dispatched.
+  - `words_written == 2'd2` stuck at 1 in the FP ring's even write enable writes a staging word at
+    the tail at every edge. The tail passes that word only through a whole-word write to it, and
+    refill and restore read only words behind the tail (specification, section Ring against free
+    tags), so the stray write never lands on a word that can be read.
+  The same probe found that `+test=reset +seed=4` fails with no mutant ("dispatch_valid low in
+  the cycle core_rst rose"): the reset test expects a dispatch at that edge, and that seed gives
+  none. The configured runs do not use that seed, and the test is listed here as seed-dependent.
 - The flow through placement, with the floorplan and scan check `scripts/check_floorplan.tcl`
   (utilization over the L, keep-outs, pin sides and order, macro orientation and queue pairs, scan
-  flops and scan enable, routing layers). Scan chains are reported as not stitched yet, which is a
-  listed skip and not a pass. Two recorded faults (a queue macro turned R90, a decode pin moved to
-  the west edge) make the check fail.
+  flops and scan enable, SLVT share, routing layers). Scan chains are stitched by the back end, not
+  in CI.
 - `signoff run --early` on the placed database: lock, placement taps, sdc, constrained and
-  exceptions pass.
+  exceptions pass. Then the recorded faults on the placed database: a queue macro turned R90 and a
+  decode pin moved to the west edge make the floorplan check fail, and reset removed from the map's
+  clock-gate enables makes the four-state run fail.
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
-  unknown after reset. A recorded fault (reset removed from the map's clock-gate enables) makes it
-  fail.
+  unknown after reset.
 
-A clean clone of commit 9a37db3 passed `.ci/run` with HOME unset in 32 minutes with 8 threads
-(flow 25.6, function checks 4.8, early run 1.7, four-state run under 1; 4 passed, 0 failed). An
-earlier clean-clone run, started with nothing but PATH set, failed only its four-state step for
-want of FLOW_HOME, which `scripts/ci.sh` now defaults to the Makefile's place. CI is over the 20-minute aim, because the flow runs through detailed placement so
-that the keep-out check is made on a legal placement.
-
-Known weaknesses: the register port's `reg_wdata` is not read, because writes only clear
-counters; it is listed under [[allow]] in `signoff/rename.toml`, and the structure check passes
-with it. The clock tree's leaf delay buffers lengthen each leaf's own clock path, which on-chip
-variation charges to hold (6,213 hold cells in B6, 5,725 in B5, against 4,999 hold buffers in
-B2). In B6 the macros hang later on the tree than the registers (405 to 558 ps against a mean of
-413 ps at the tree step), which costs hold buffers at their write-data pins. The ECO stage has
-not yet run to its end on a routed database. The testbench does not run in Icarus 13, which
-crashes on its constructs, so the four-state run has a bench of its own.
+A clean clone of 52523cc ran `.ci/run` with nothing but PATH set in 31 minutes on 8 threads (flow
+29.4 minutes, the function checks and the ECO'd copy's checks beside it, early run 1.7 minutes).
+Its only failure was the faults group, which then ran beside the flow before the placed database
+existed. 57b6500 moved it after the flow. CI is over the 20-minute aim, because placement runs in
+its routability mode and through detailed placement, so that the keep-out check is made on a
+legal placement.
 
 ## Use
 
