@@ -44,6 +44,7 @@ B7 GR   d24b94a      global route  +7.1 / 0              +0.2 fast      0       
 B7 DR   d24b94a      detail route  -12.2 / -19.8         +0.5 fast      0             37,521   not read  61,651        not read  backend_fourth_pass
 B7 SO   d24b94a      sign-off      -12.2 / -19.8         +0.5 FF        0             fail     13,732    61,651        48.9%     backend_fourth_pass
 E1 GR   d24b94a+ECO  ECO global    +36.6 expected        +51.7 fast     0             not run  not read  61,671        not read  eco_zero_dest
+E1 DR   d24b94a+ECO  ECO route     not run               not run        0             stopped  not read  61,671        not read  eco_zero_dest
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -59,4 +60,5 @@ B7a is the old tree stage run on P6, to compare the two trees on one placement. 
 GR come from the rebuild described in its record. B7 DR's slack is the finishing stage's own
 extraction. E1 is the ECO for integer register 0 on B7's final database; its GR row gives the
 slack expected at the change's endpoints after detailed routing (global-route estimates' change
-added to the extracted slack), not the block's worst.
+added to the extracted slack), not the block's worst. E1 DR was stopped in its fourth attempt,
+after three had stopped on pins without access, and left no database.

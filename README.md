@@ -27,8 +27,9 @@ flow builds it.
 [runs/backend_fourth_pass.rst](runs/backend_fourth_pass.rst)) went from that RTL through scan,
 the new clock tree, global routing, one pass of the detailed router, extraction and GDS, and then
 through the whole `signoff run signoff/rename.toml` (both modes; slow, typical and fast corners).
-Its run with the present `signoff/pending` and `--record` is in [runs/signoff.csv](runs/signoff.csv).
-What is open, and why:
+With the present `signoff/pending` it ends **SIGNOFF OPEN rename (not signed off): 24 passed;
+open: routing, drc, lvs, slack, electrical** (48.7 minutes with `-j 6`, beside the ECO's router),
+and that run's figures are in [runs/signoff.csv](runs/signoff.csv). What is open, and why:
 
 - **Routing, DRC and LVS.** The detailed router needs many passes at this design's congestion, and
   B7 was routed with one (`ROUTE_END_ITER=0`, 83 minutes on 6 threads). It left 37,521 markers
@@ -77,8 +78,22 @@ checks pass on B7's final database: the floorplan check, the clock report, the s
 router's default of passes until clean it would not end at this congestion. B7's stages took on 8
 threads: synthesis 6 min, floorplan to global placement 16 min (the CI run), stitch and detailed
 placement 3 min, tree 11 min, global route 7 min; one router pass 83 min (6 threads), extraction
-and GDS 6 min, and the sign-off run 50 min (`-j 6`, beside other runs). The ECO for integer
-register 0 is described below.
+and GDS 6 min, and the sign-off run 50 min (`-j 6`, beside other runs).
+
+### ECO for integer register 0
+
+A uop whose destination is integer register 0 now takes no tag and writes no map entry
+(specification, section Integer register 0). The RTL, model, testbench and design-file changes
+are patches in eco/, applied by `make eco-src` to a copy, so the frozen design still builds as
+before. The ECO'd copy passes its bench (15 runs, among them `zero_dest`, review row 2's run),
+coverage and mutants in CI. The layout ECO (`flow/scripts/eco_zero_dest.tcl`) was tried as run E1
+on B7's final database, which is the best routed database but not a closed one
+([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)): it adds an OR5 and an OA21 in each lane,
+20 instances of 64,481 (0.03%, limit 2%), moves no cell or macro, and is expected to keep 36.6 ps
+of setup at SS at the change's endpoints.Its detailed route did not end: over B7's uncleaned
+database each router attempt took about an hour, and three attempts stopped on untouched pins
+without access (`DRT-1231`). So there is no ECO'd database, no ECO sign-off and no ECO views yet.
+The ECO needs a clean route first.
 
 What `make ci` checks and what it does not:
 
@@ -120,12 +135,24 @@ What `make ci` checks and what it does not:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-A clean clone of 52523cc ran `.ci/run` with nothing but PATH set in 31 minutes on 8 threads (flow
-29.4 minutes, the function checks and the ECO'd copy's checks beside it, early run 1.7 minutes).
-Its only failure was the faults group, which then ran beside the flow before the placed database
-existed. 57b6500 moved it after the flow. CI is over the 20-minute aim, because placement runs in
-its routability mode and through detailed placement, so that the keep-out check is made on a
-legal placement.
+A clean clone of 025811c passed `.ci/run`, started with nothing but PATH set, in 37 minutes on 8
+threads (flow 34.3 minutes with the function checks and the ECO'd copy's checks beside it, early
+run 2.1 minutes, faults 0.4 minutes; 6 passed, 0 failed), while a detailed route ran on 8 other
+threads. A clean clone of 1134b9f passed in 33 minutes beside a route on 6 threads. An earlier
+clean clone of 52523cc failed only its faults group, which then ran beside the flow before the
+placed database existed. CI is over the 20-minute aim, because placement runs in its routability
+mode and through detailed placement, so that the keep-out check is made on a legal placement.
+
+Known weaknesses, beyond the misses in the table: the register port's `reg_wdata` is not read,
+because writes only clear counters; it is listed under [[allow]] in `signoff/rename.toml`, and the
+structure check passes with it. The macros hang about 21 ps later on the clock tree than the
+registers at SS, and the worst setup path is a log macro clocked 61 ps after the map entries that
+capture its data; the worst setup and hold paths share only two and four of ten clock levels.
+The port registers' spread of 56.9 ps from their mean at SS (own clock report) leaves 5.6 ps to
+the 62.5 ps limit. Hold cells are 4,884, 8% of the placed cells. The ECO stage has not yet run to
+its end on a routed database. The testbench does not run in Icarus 13, which crashes on its
+constructs, so the four-state run has a bench of its own. The reset test depends on its seed, as
+described above.
 
 ## Use
 
@@ -138,15 +165,23 @@ The back end (`flow/backend.mk`, not in CI) goes on in `build/backend/` (another
 `BACKEND_BUILD=...`): `make scan-stitch backend-place cts route-global route eco finish gds`.
 Each stage runs a copy of its script taken when it starts. `ROUTE_END_ITER=N` stops the detailed
 router (in the routing and ECO stages) after its pass N, counted from 0, and keeps a database that
-may not be clean; B6 was built with `ROUTE_END_ITER=0`, its ECO stage stopped by hand and its
-`5_3_eco.odb` copied from `5_route.odb`, as runs/backend_third_pass.rst records.
+may not be clean. B6 and B7 were built with `ROUTE_END_ITER=0`, their ECO stages stopped by hand
+and their `5_3_eco.odb` copied from `5_route.odb`, as their run records say. The detailed router
+takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by side.
 
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs
-  `signoff run signoff/rename.toml` (every check, both modes, both corners) and then
-  `make own-checks`: the floorplan check on the final database, the clock report at both corners,
-  the scan shift simulation on the final netlist and the four-state run.
-- `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, pin order, and
-  for each corner (in a session of its own) the Liberty timing model, the SDC as read and the SPEF.
+  `signoff run signoff/rename.toml` (every check, both modes, both corners) and
+  `make own-checks` (the floorplan check on the final database, the clock report at both corners,
+  the scan shift simulation on the final netlist and the four-state run), and then does the same
+  for the ECO with `make eco-signoff`.
+- `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, pin order, the
+  shift mode's SDC, and for each corner (in a session of its own) the Liberty timing model, the
+  functional SDC as read and the SPEF. `VIEWS_FROM=FOLDER` takes them from another back-end folder.
+- The ECO for integer register 0: `make eco-src` and `make eco-check` (the patched sources and
+  their function checks), `make eco-synth` (the ECO'd RTL synthesized, for equivalence),
+  `make eco-layout` (the script on the routed database in `ZERO_DEST_IN`, written to
+  `ZERO_DEST_OUT`, by default `build/backend` and `build/eco/backend`), `make eco-count`,
+  `make eco-finish eco-gds eco-views` and `make eco-signoff`.
 - `make clock-report` and `make scan-shift` can be run alone on the final database.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's
