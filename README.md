@@ -41,7 +41,8 @@ and that run's figures are in [runs/signoff.csv](runs/signoff.csv). What is open
   stopped at 70% of its first pass.
 - **Setup at SS:** -12.2 ps at 4 endpoints, from a rename log macro clocked 61 ps after the map
   entries that capture its read data. **Slew at SS:** 17 pins up to 339.7 ps. The ECO stage's
-  repair fixes both (7 endpoints, 10 cells), but its router pass over the uncleaned database runs
+  repair mends both in its own timing (7 setup endpoints and 5 slew nets, 10 cells), but its
+  router pass over the uncleaned database runs
   as long as a route and was stopped, so B7's final database is the routed one without it.
 
 Closed in B7 against B6: IR drop (VDD 2.52%, VSS 2.45%, limit 3%; a new grid with M8 in every
@@ -51,8 +52,8 @@ every corner (+0.5 ps at FF, 4,884 hold cells against 6,213). Passed on B7: lock
 coverage, mutants, gatesim (synthesized and final netlists), size, equiv, rtl, structure,
 crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
 exceptions, goals, faults; antenna is N/A (the kit has no antenna rules). The project's own
-checks pass on B7's final database: the floorplan check, the clock report, the scan shift of all
-16 chains on the final netlist and the four-state run.
+checks pass on B7's final database (the floorplan check, the scan shift of all 16 chains on the
+final netlist and the four-state run), and the clock report ran at both corners.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -90,7 +91,7 @@ coverage and mutants in CI. The layout ECO (`flow/scripts/eco_zero_dest.tcl`) wa
 on B7's final database, which is the best routed database but not a closed one
 ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)): it adds an OR5 and an OA21 in each lane,
 20 instances of 64,481 (0.03%, limit 2%), moves no cell or macro, and is expected to keep 36.6 ps
-of setup at SS at the change's endpoints.Its detailed route did not end: over B7's uncleaned
+of setup at SS at the change's endpoints. Its detailed route did not end: over B7's uncleaned
 database each router attempt took about an hour, and three attempts stopped on untouched pins
 without access (`DRT-1231`). So there is no ECO'd database, no ECO sign-off and no ECO views yet.
 The ECO needs a clean route first.
