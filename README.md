@@ -109,7 +109,7 @@ What `make ci` checks and what it does not:
 - On the ECO'd copy, the review draw `--seed 2` leaves three more survivors, and none of them
   changes an output under legal inputs, so no test was added for them. The argument for each was
   worked out from the RTL and the specification, and the mutant bench was run with each mutant on
-  (`random` at seeds 1 to 60 and ten other tests at seeds 3 to 7), all passing:
+  (`random` at seeds 1 to 60 and ten other tests at seeds 3 to 7), each with the same result as the unmutated bench:
   - `r0_branch` stuck at 1 in the checkpoint write enable writes a checkpoint at every pop. The
     extra write goes to the word of the group that leaves R0, which is 1 to 30 groups younger than
     any group in flight, so it never reaches a word that a legal flush reads before that word's own
