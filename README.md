@@ -136,10 +136,10 @@ What `make ci` checks and what it does not:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-A clean clone of 025811c passed `.ci/run`, started with nothing but PATH set, in 37 minutes on 8
-threads (flow 34.3 minutes with the function checks and the ECO'd copy's checks beside it, early
-run 2.1 minutes, faults 0.4 minutes; 6 passed, 0 failed), while a detailed route ran on 8 other
-threads. A clean clone of 1134b9f passed in 33 minutes beside a route on 6 threads. An earlier
+A clean clone of dc00367 passed `.ci/run`, started with nothing but PATH set and nothing else
+running, in 37 minutes on 8 threads (flow 35.0 minutes with the function checks and the ECO'd
+copy's checks beside it, early run 1.8 minutes, faults 0.4 minutes; 6 passed, 0 failed). A clean
+clone of 025811c passed in 37 minutes beside a detailed route on 8 other threads. A clean clone of 1134b9f passed in 33 minutes beside a route on 6 threads. An earlier
 clean clone of 52523cc failed only its faults group, which then ran beside the flow before the
 placed database existed. CI is over the 20-minute aim, because placement runs in its routability
 mode and through detailed placement, so that the keep-out check is made on a legal placement.
