@@ -9,8 +9,11 @@ export SIGNOFF_MODE = func
 export TMPDIR = /tmp
 
 # The platform overwrites DONT_USE_CELLS, so the whole list is given on the command line.
-# DFFHQx4 is barred because it has no scan twin.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 is barred because it has no scan twin. AO221x1, AO33x2 and OA33x2 are barred because
+# the detailed router left 1.2 to 1.9 markers at each of them after its first pass in run B7,
+# against about 0.1 for each pin of the other logic cells (runs/backend_fifth_pass.rst).
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+	AO221x1_ASAP7_75t_* AO33x2_ASAP7_75t_* OA33x2_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
