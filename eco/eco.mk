@@ -119,11 +119,12 @@ eco-signoff: $(ZERO_DEST_OUT)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
 	$(MAKE) --no-print-directory eco-own-checks
 
 # Synthesis of the ECO'd RTL, for sign-off's equivalence check against the ECO'd layout
-# The file list is read when the recipe runs, after the copy has been made.
+# The file list is read when the recipe runs, after the copy has been made. The frozen synthesis's
+# key brings in the flow settings and the cells barred, which both syntheses share.
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/1_2_yosys.v
 
-$(ECO_SYNTH)/1_2_yosys.v: $(ECO_BUILD)/src.done
+$(ECO_SYNTH)/1_2_yosys.v: $(ECO_BUILD)/src.done $(STAMPS)/synth.key
 	rm -f $(ECO_SYNTH)/1_* $(ECO_SYNTH)/clock_period.txt $(ECO_SYNTH)/mem.json
 	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_SYNTH) RESULTS_DIR=$(CURDIR)/$(ECO_SYNTH) \
 		LOG_DIR=$(CURDIR)/$(ECO_SYNTH)/logs REPORTS_DIR=$(CURDIR)/$(ECO_SYNTH)/reports \
