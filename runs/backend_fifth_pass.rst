@@ -2,8 +2,9 @@
 Back end, fifth pass (run B8)
 =================================
 
-Run B8 takes two changes, each from the marker table of B7's one router pass, through the whole
-back end from synthesis.
+Run B8 took two changes, each from the marker table of B7's one router pass, through the whole
+back end from synthesis. The second was undone after B8 had started, because it raised the
+supply drop at the macros over its limit (section Macro stacks and IR drop below).
 
 ==========================  ================================================================
 Change                      Cause in B7
@@ -52,9 +53,9 @@ The markers that lie on no cell::
   M6        2,761               44                  251
 
 M6's markers over the macros are at the stacks from the macros' M5 straps to M8 (B7's record).
-``flow/scripts/pdn.tcl`` now keeps those stacks only at every fourth M8 strap of each net, one
-every 2.16 um along each macro strap, the same straps over every macro: 8,984 of 35,752 shapes
-(vias and their M6 and M7 landings) stay.
+For B8, ``flow/scripts/pdn.tcl`` (commit e95daf2) kept those stacks only at every fourth M8
+strap of each net, one every 2.16 um along each macro strap, the same straps over every macro:
+8,984 of 35,752 shapes (vias and their M6 and M7 landings) stayed.
 
 Router trials on a window of B7
 ===============================
@@ -81,3 +82,106 @@ the second; that does not pay for the wider spread and a new synthesis key, so o
 In every trial the first pass leaves markers at about one pin in ten across the whole window,
 so each of the first passes reworks nearly every region; the third pass (pass 2) of the first
 trial had reached 70% with 457 markers after 5.5 minutes when it was stopped.
+
+Synthesis to global route
+=========================
+
+B8 was built from synthesis (commit da11d9e; the RTL is d24b94a, as in B7) with 14 threads for
+the back-end stages.
+
+=====================================  ======================  ======================
+Stage figure                           B7                      B8
+=====================================  ======================  ======================
+Synthesized cells                      53,937                  53,942
+Setup at placement, ideal clocks       +82.6 ps                -49.3 ps (1 endpoint)
+Tree: leaves, clock gates with clones  573, 430                604, 459
+Setup before repair after the tree     -150.3 ps               -195.2 ps
+Setup after repair after the tree      +15.0 ps                +10.4 ps
+Hold cells                             4,884                   5,124
+Tree stage's end (SS setup, FF hold)   +1.5 / +8.9 ps          +15.0 / +7.0 ps
+Global route (SS setup, FF hold)       +7.1 / +0.2 ps          +10.1 / +1.3 ps
+Global route overflow                  0                       0
+Global route wire                      not read                1,042,129 um
+=====================================  ======================  ======================
+
+Placement's one miss with ideal clocks is the output ``dispatch_valid`` from ``flush_valid_q``
+(699.3 ps against 650 ps allowed before the tree sets the port budgets); the tree stage's repair
+closes it.
+
+The tree's size trim now takes up to six rounds a level instead of two. It did not narrow the
+spread: the leaves stayed at -30.2 to +58.9 ps about their mean after six rounds (B7: -27.5 to
++62.3 after two), and each round after the second resized fewer drivers. The outliers sit at
+the ends of their ladders. The macros' clock pins came out at a mean of 355.9 ps against the
+gated registers' 332.3 ps, with the two free-list ring macros of the even half latest (449.9 ps
+for ``int_freelist.ring_even``, 426.2 ps for ``fp_freelist.ring_even``). A trace of that clock
+path on the tree stage's database shows why: the rows stop at x = 75.3 um and start again at
+x = 145.3 um beside the middle block of macros, so the ring macro's leaf buffer stands 28 um east
+of its clock pins, and its path from the root turns through six trunk buffers across the middle
+block (root at the west pin, then x = 72.5, 71.7, 108.3, 146.4, 146.5 and 72.5 um) before its
+free driver and leaf. The trunk halves its sinks by count and puts each buffer between its two
+halves, which the macro block in the middle of the L pushes to far points. The global route's
+worst hold skew, -145.8 ps, is between a register and that ring macro. The tree is left as
+built in B8; a trunk laid out around the middle block is the next change to the tree.
+
+Detailed route
+==============
+
+B8 was routed with the router's default schedule, with no cap on its passes (12 threads). Its
+first pass took 55 minutes and left 33,844 markers (B7: 37,521 after its one pass on 6 threads)
+and 916,635 um of wire (B7: 942,999)::
+
+  [INFO DRT-0199]   Number of violations = 33844.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    436      0    653      0     54      0     20      0
+  EOL                  0   1899      0    254      0    253      0     77      0     15      0      1
+  Metal Spacing      420    610      0    866      0   1398      0    907      0    555      0     19
+  NS Metal             0      0      0      0      0      6      0      0      0      0      0      0
+  Recheck              5   2660      0   1574      0    657      0    230      0     23      0      6
+  Rect Only            0    876      0    450      0   1410      0    961      0     23      0      0
+  Short                0   1554     42   1041      6    514     62    439      3     40      1      7
+  eolKeepOut           0  10255      0    915      0   1180      0    416      0     48      0      3
+
+In the router's table M6 fell from 3,307 markers to 704 with the sparser macro stacks. M2 went
+from 18,235 to 17,854, so barring the three cells lowered M2's count by 2% in the first pass.
+
+Macro stacks and IR drop
+========================
+
+While B8 routed, the thinning was judged for supply drop by running sign-off's own IR scripts
+(those of B7's sign-off run, with B7's instance power and bump sources) on B7's final database
+with its macro stacks thinned as B8's grid thins them::
+
+  macro stacks kept            VDD worst drop     VSS worst drop
+  every M8 strap (B7)          17.64 mV  2.52%    17.14 mV  2.45%
+  every second strap           20.23 mV  2.89%    21.43 mV  3.06%
+  every fourth strap (B8)      25.64 mV  3.66%    28.52 mV  4.07%
+
+The worst drop lies at the macros' supply pins in each case, so the stacks over the macros carry
+a large share of the macros' current path, and the limit of 3% does not allow thinning them.
+B8's grid therefore misses the IR limit by its own estimate, and ``pdn.tcl`` is back to B7's
+macro grid for the next run. The M6 markers over the macros (about 2,700 in B7's first pass,
+7% of its markers) stay with it.
+
+Tree trial T1: macro leaves on the trunk
+========================================
+
+The tree stage ran again on B8's detailed placement in a separate folder, with one change: each
+macro's leaf buffer hangs from the trunk directly instead of from a free driver, so the macros
+are one stage shallower than the registers and the size trim evens them out. Both trees at
+the tree stage (slow corner, placement parasitics; arrivals in ps)::
+
+  figure                                B8 tree           T1 tree
+  leaves after trim, about their mean   -30.2 to +58.9    -28.5 to +35.6
+  gated registers' mean arrival         332.3             328.0
+  macro clock pins' mean arrival        355.9             334.9
+  latest macro clock pin                449.9             428.9
+  hold TNS before repair, SS / FF       -22,971 / -45,996 -19,064 / -32,960
+  hold cells added                      5,124             4,851
+  setup after the stage's repair, SS    +15.0             +33.2
+  hold after the stage's repair, FF     +7.0              +8.0
+  cells at the stage's end              62,005            61,721
+
+The macros now come 7 ps after the gated registers on average instead of 24, and the repair
+needs 273 fewer hold cells. The even free-list ring macros are still the latest (428.9 ps),
+since their leaves stand 28 um from their clock pins across the middle block's channel, which
+has no rows. The change is in ``flow/scripts/cts.tcl`` for the next run; B8 keeps its own tree.

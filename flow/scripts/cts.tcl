@@ -220,7 +220,7 @@ proc drive {net items} {
 }
 
 # Build the leaves
-# Every register and macro pin sits two stages below the trunk: a clock gate or a free driver,
+# Every register pin sits two stages below the trunk: a clock gate or a free driver,
 # then a leaf buffer beside its cluster, sized by the cluster's load. A gate whose registers
 # spread over more than gate_span um (half perimeter), or need more than gate_leaves leaves, is
 # cloned once for each further part. The clones share the gate's enable and test enable, which
@@ -301,15 +301,18 @@ foreach gate $gates {
 puts "cts: [llength $gates] clock gates and $clones clones, $leaf_index leaves"
 
 # Drive the free registers and the macros
-# The macros sit at the same depth as the registers, each with a leaf buffer of its own beside
-# its clock pins, which load it with 25 fF each. The stock builder would have given them a tree
-# of their own, clocked well apart from the registers.
+# Each macro has a leaf buffer of its own beside its clock pins, which load it with 25 fF each.
+# The stock builder would have given them a tree of their own, clocked well apart from the
+# registers. The macro leaves hang from the trunk directly, one stage above the registers' leaves:
+# the rows stop short of the middle block of macros, so their leaves stand up to 28 um from the
+# clock pins, and behind a free driver as well they were clocked 24 ps after the gated registers
+# on average (runs/backend_fifth_pass.rst).
 set free_leaves [build_leaves $free_sinks $root_net]
 dict for {name pins} $macro_sinks {
   set point [free_center $pins]
   set buffer [add_buffer $macro_leaf_cell clkbuf_leaf_$leaf_index $point]
   drive [[$buffer findITerm Y] getNet] $pins
-  lappend free_leaves [list {*}$point [$buffer findITerm A]]
+  lappend trunk_sinks [list {*}$point [$buffer findITerm A]]
   lappend leaf_buffers $buffer
   incr leaf_index
 }

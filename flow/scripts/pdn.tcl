@@ -34,89 +34,20 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5 -starts_with GROUND
 add_pdn_connect -grid macros -layers {M4 M5}
+# Each macro strap takes a single-cut stack at every M8 strap of its net that it crosses. Their
+# landings on M6 and M7 drew 2,761 router markers over the macros in run B7, but with only every
+# second or every fourth of them the drop at the macros' supply pins rose over the 3% limit
+# (sign-off's IR scripts on B7's database: VSS 3.06% and 4.07%; runs/backend_fifth_pass.rst).
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
-
-# Thin out the macros' stacks to M8
-# pdngen joins each macro strap to every M8 strap of its net that it crosses, a single-cut stack
-# every 0.54 um along the strap. Their landings on M6 and M7 drew 2,761 router markers over the
-# macros in run B7, 96% of M6's (runs/backend_fourth_pass.rst). Only every fourth M8 strap of
-# each net keeps its stacks over the macros, one every 2.16 um along each strap. The same M8
-# straps are kept over every macro, counted by their place in the block, so that the stacks of
-# all macros stand in the same rows.
-set keep_every 4
-set block [ord::get_db_block]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc pdn_via_bottom {shape} {
-  set via [$shape getBlockVia]
-  if {$via ne "NULL"} {
-    return [[$via getBottomLayer] getName]
-  }
-  return [[[$shape getTechVia] getBottomLayer] getName]
-}
-proc pdn_in_macro {x y boxes} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set stack_vias {}
-  set rows {}
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      # A stack is its three vias and its landings on M6 and M7, all centred on one point.
-      if {[$shape isVia]} {
-        if {[pdn_via_bottom $shape] ni {M5 M6 M7}} continue
-      } elseif {[[$shape getTechLayer] getName] ni {M6 M7}} {
-        continue
-      }
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {![pdn_in_macro $x $y $macro_boxes]} continue
-      lappend stack_vias [list $shape $y]
-      dict set rows $y 1
-    }
-  }
-  set kept_rows {}
-  set index 0
-  foreach y [lsort -integer [dict keys $rows]] {
-    if {$index % $keep_every == 0} {
-      dict set kept_rows $y 1
-    }
-    incr index
-  }
-  set removed 0
-  foreach entry $stack_vias {
-    lassign $entry shape y
-    if {![dict exists $kept_rows $y]} {
-      odb::dbSBox_destroy $shape
-      incr removed
-    }
-  }
-  puts "pdn: $net_name keeps macro stacks on [dict size $kept_rows] of [dict size $rows] M8 straps\
-    over the macros, [expr {[llength $stack_vias] - $removed}] of [llength $stack_vias] shapes"
-  if {[dict size $kept_rows] == 0} {
-    error "pdn: no macro stack of $net_name is left"
-  }
-}
 
 # Add the M9 straps that carry no via stacks
 # pdngen ties every rail to every M9 strap of its net, and a stack at every 5 um would double the
 # stacks that the signal layers must route around. The straps between the stacked ones are drawn
 # here, 5 um east of them, with the same width, and joined to each M8 strap of their net by the
 # via that pdngen made for the same crossing. They are block pins like pdngen's.
+set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set shift [ord::microns_to_dbu 5.0]
 foreach net_name {VDD VSS} {
