@@ -45,6 +45,15 @@ B7 DR   d24b94a      detail route  -12.2 / -19.8         +0.5 fast      0       
 B7 SO   d24b94a      sign-off      -12.2 / -19.8         +0.5 FF        0             fail     13,732    61,651        48.9%     backend_fourth_pass
 E1 GR   d24b94a+ECO  ECO global    +36.6 expected        +51.7 fast     0             not run  not read  61,671        not read  eco_zero_dest
 E1 DR   d24b94a+ECO  ECO route     not run               not run        0             stopped  not read  61,671        not read  eco_zero_dest
+S7      d24b94a      synthesis     not timed             not run        not run       not run  11,945    53,942        not run   backend_fifth_pass
+P7      d24b94a      placement     -49.3 / -49.3         not run        not run       not run  not read  55,831        not read  backend_fifth_pass
+B8 CTS  d24b94a      clock tree    +15.0 / 0             +7.0 fast      not run       not run  not read  62,005        not read  backend_fifth_pass
+B8 GR   d24b94a      global route  +10.1 / 0             +1.3 fast      0             not run  not read  about 62,000  not read  backend_fifth_pass
+T1 CTS  d24b94a      clock tree    +33.2 / 0             +8.0 fast      not run       not run  not read  61,721        not read  backend_fifth_pass
+T1 GR   d24b94a      global route  +7.2 / 0              +0.6 fast      0             not run  not read  about 61,700  not read  backend_fifth_pass
+B8 DR   d24b94a      detail route  not timed             not run        0             10,097   not read  about 62,000  not read  backend_fifth_pass
+B9 CTS  d24b94a      clock tree    +34.7 / 0             +9.0 fast      not run       not run  not read  61,565        not read  backend_fifth_pass
+B9 GR   d24b94a      global route  +7.5 / 0              +0.1 fast      0             not run  not read  about 61,600  not read  backend_fifth_pass
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -61,4 +70,9 @@ GR come from the rebuild described in its record. B7 DR's slack is the finishing
 extraction. E1 is the ECO for integer register 0 on B7's final database; its GR row gives the
 slack expected at the change's endpoints after detailed routing (global-route estimates' change
 added to the extracted slack), not the block's worst. E1 DR was stopped in its fourth attempt,
-after three had stopped on pins without access, and left no database.
+after three had stopped on pins without access, and left no database. S7 bars AO221x1, AO33x2
+and OA33x2. P7 is the back end's detailed placement of B8 (ideal clocks, with the port budgets
+that hold before the tree). T1 is the tree stage run again on P7 with the macro leaves on the
+trunk; B8's detailed route is described in its record (its DRC column gives the markers after
+the second pass, the last that ended). B9 is built from commit 6dd447c (B7's grid, the barred
+cells and T1's tree).

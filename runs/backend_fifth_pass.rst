@@ -182,6 +182,27 @@ the tree stage (slow corner, placement parasitics; arrivals in ps)::
   cells at the stage's end              62,005            61,721
 
 The macros now come 7 ps after the gated registers on average instead of 24, and the repair
-needs 273 fewer hold cells. The even free-list ring macros are still the latest (428.9 ps),
+needs 273 fewer hold cells. The global route of T1 (route stage's global step, 2 threads) ended
+with no overflow, +7.2 ps of setup at SS and +0.6 ps of hold at FF (B8: +10.1 and +1.3 ps),
+1,033,425 um of wire (B8: 1,042,129) and a worst hold skew of -128.6 ps (B8: -145.8 ps). The even free-list ring macros are still the latest (428.9 ps),
 since their leaves stand 28 um from their clock pins across the middle block's channel, which
 has no rows. The change is in ``flow/scripts/cts.tcl`` for the next run; B8 keeps its own tree.
+
+Run B9 to global route
+======================
+
+B9 takes B7's grid back, keeps the three barred cells and takes T1's tree (commit 6dd447c). It
+was built from the floorplan to global route on 3 threads beside B8's route:
+
+=====================================  ======================  ======================
+Stage figure                           B8                      B9
+=====================================  ======================  ======================
+Tree stage's end (SS setup, FF hold)   +15.0 / +7.0 ps         +34.7 / +9.0 ps
+Hold cells                             5,124                   4,809
+Macro clock pins' mean, gated regs'    355.9, 332.3 ps         337.4, 333.7 ps
+Latest macro clock pin                 449.9 ps                414.2 ps
+Cells at the tree stage's end          62,005                  61,565
+Global route (SS setup, FF hold)       +10.1 / +1.3 ps         +7.5 / +0.1 ps
+Global route overflow, wire            0, 1,042,129 um         0, 1,034,422 um
+Worst hold skew at global route        -145.8 ps               -127.0 ps
+=====================================  ======================  ======================

@@ -36,9 +36,9 @@ and that run's figures are in [runs/signoff.csv](runs/signoff.csv). What is open
   (B6: 53,613), which give 1,348 shorts in LVS (one joins VDD and VSS through two signal nets) and
   2,560 judged deck markers. M2's markers are end-of-line keep-outs and shorts at the cells' pins.
   On M6 almost all markers lie at the vias that join the macros' M5 straps to the M8 strap in every
-  rail gap, 8,946 such stacks over the macros; a sparser macro grid is the next pass's first
-  change. An uncapped route did not fit beside the capped one in the machine's memory and was
-  stopped at 70% of its first pass.
+  rail gap, 8,946 such stacks over the macros; thinning them raises the drop at the macros over
+  the IR limit (fifth pass, below), so they stay. An uncapped route did not fit beside the capped
+  one in the machine's memory and was stopped at 70% of its first pass.
 - **Setup at SS:** -12.2 ps at 4 endpoints, from a rename log macro clocked 61 ps after the map
   entries that capture its read data. **Slew at SS:** 17 pins up to 339.7 ps. The ECO stage's
   repair mends both in its own timing (7 setup endpoints and 5 slew nets, 10 cells), but its
@@ -54,6 +54,25 @@ crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc,
 exceptions, goals, faults; antenna is N/A (the kit has no antenna rules). The project's own
 checks pass on B7's final database (the floorplan check, the scan shift of all 16 chains on the
 final netlist and the four-state run), and the clock report ran at both corners.
+
+**Fifth pass (run B8, [runs/backend_fifth_pass.rst](runs/backend_fifth_pass.rst)).** B7's router
+markers were given to the cells under them: most logic cells draw about 0.1 marker per pin after
+the first pass, AO221x1, AO33x2 and OA33x2 two to three times that, so those three are barred
+(`DONT_USE_CELLS`). Thinning the macros' stacks to M8 (every fourth strap) cut M6's first-pass
+markers from 3,307 to 704, but sign-off's own IR scripts on B7's database put the drop at the
+macros at 4.07% (every second strap: 3.06%, both on VSS), over the 3% limit, so the macro grid is
+back to B7's and B8 cannot be signed off on IR. B8 was routed with no pass cap on 12 threads: its first
+pass took 55 minutes and left 33,844 markers, its second 93 minutes and left 10,097. The route did not end within this session, so B8 has no final database,
+no sign-off run and no ECO stage; the figures of record stay B7's. Trials on a 40 by 40 um window
+of B7 (4,798 cells) showed the same per-pin marker rate everywhere and no large gain from removing
+the rails' stacks (6% fewer markers) or from two free sites beside each cell (same markers, 22%
+less router time), and the stock derating gave half as many markers again. A tree trial (T1)
+hangs the macros' leaf buffers from the trunk: the macros then come 7 ps after the registers
+instead of 24, with 273 fewer hold cells; it is in the flow for the next run. Run B9 (grid of
+B7, the barred cells and T1's tree, commit 6dd447c) was built to global route at the end of this
+pass, on 3 threads beside B8's route: +34.7 ps of setup at SS and +9.0 ps of hold at FF after the
+tree (4,809 hold cells), and +7.5 / +0.1 ps with no overflow and 1,034,422 um of wire at global
+route. Its detailed route is the next step.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -149,6 +168,10 @@ because writes only clear counters; it is listed under [[allow]] in `signoff/ren
 structure check passes with it. The macros hang about 21 ps later on the clock tree than the
 registers at SS, and the worst setup path is a log macro clocked 61 ps after the map entries that
 capture its data; the worst setup and hold paths share only two and four of ten clock levels.
+Tree trial T1 brings the macros to 7 ps after the registers, but no routed database has that
+tree yet. The trunk halves its sinks by count and, with the middle block of macros in the way,
+some clock paths cross the block several times (one ring macro's path turns through six trunk
+buffers between x = 72 and 146 um); a trunk laid out around the block is not built.
 The port registers' spread of 56.9 ps from their mean at SS (own clock report) leaves 5.6 ps to
 the 62.5 ps limit. Hold cells are 4,884, 8% of the placed cells. The ECO stage has not yet run to
 its end on a routed database. The testbench does not run in Icarus 13, which crashes on its
