@@ -123,6 +123,12 @@ halves, which the macro block in the middle of the L pushes to far points. The g
 worst hold skew, -145.8 ps, is between a register and that ring macro. The tree is left as
 built in B8; a trunk laid out around the middle block is the next change to the tree.
 
+B8's hold cells were traced on its global-routed database, following each hold cell's output
+through further hold cells to what it feeds: of 5,062, 141 end at macro inputs, 2,625 at
+registers, 1,749 at other logic and 547 at both. The hold cells are thus set by the spread of
+the registers' clock arrivals (294.2 to 409.4 ps at SS after the tree, placement parasitics),
+not by the macros' hold needs.
+
 Detailed route
 ==============
 
@@ -143,6 +149,39 @@ and 916,635 um of wire (B7: 942,999)::
 
 In the router's table M6 fell from 3,307 markers to 704 with the sparser macro stacks. M2 went
 from 18,235 to 17,854, so barring the three cells lowered M2's count by 2% in the first pass.
+
+The second pass took 93 minutes and left 10,097 markers (17 CPU-hours; peak 28.8 GB)::
+
+  [INFO DRT-0199]   Number of violations = 10097.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    167      0    120      0     21      0     10      0
+  EOL                  0    518      0     89      0     90      0     27      0      5      0      1
+  Metal Spacing      268    172      0    452      0    323      0     99      0    202      0      4
+  NS Metal             0      0      0      0      0      3      0      0      0      0      0      0
+  Recheck              2    158      0     82      0      8      0      0      0      0      0      0
+  Rect Only            0    915      0    418      0    991      0    689      0     11      0      0
+  Short                0    252     10    837      1     83      0     17      1     17      0      0
+  eolKeepOut           0   2172      0    256      0    468      0    109      0     26      0      3
+
+The first two passes kept the ratio that the window trial had (1,994 to 576 there, 33,844 to
+10,097 here, both about 30%), so the window's later passes are a guide to the whole block's.
+
+Can a route be split across sessions?
+-------------------------------------
+
+At this rate the router's first three passes take about four hours on 12 threads, more than a
+working session leaves for sign-off after them. A route stopped after a pass (``ROUTE_END_ITER``)
+and started again from its database would let it run over two sessions, so this was tried on
+the window: routed to the end of its second pass (576 markers, 21 minutes on 3 threads beside
+B8's route), written, read again, global-routed incrementally as the ECO stage does, and routed
+again. The router began its schedule afresh, ripping up and rerouting every region in its first
+pass (8.3 minutes, 18 CPU-minutes against 23 for the window's first pass from scratch) and
+ending it with 545 markers. A restarted route thus repeats the costly early passes instead of
+going on from where it stopped, as the ECO stages' router passes over B6's and B7's databases
+did. The run was stopped there. The router's single-step mode (``detailed_route
+-single_step_dr`` with ``drt::step_dr``, which takes each pass's settings) might resume at a
+later pass's settings; it was not tried.
+
 
 Macro stacks and IR drop
 ========================

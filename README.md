@@ -94,11 +94,15 @@ route. Its detailed route is the next step.
 | SLVT share | at most 32% of cells | 15.3% (own script) | B7 final |
 | Wire length | (reported) | 942,999 um | sign-off on B7 |
 
-`make signoff` (clean checkout to GDS, then every check) has not been timed in one run: with the
-router's default of passes until clean it would not end at this congestion. B7's stages took on 8
-threads: synthesis 6 min, floorplan to global placement 16 min (the CI run), stitch and detailed
-placement 3 min, tree 11 min, global route 7 min; one router pass 83 min (6 threads), extraction
-and GDS 6 min, and the sign-off run 50 min (`-j 6`, beside other runs).
+`make signoff` (clean checkout to GDS, then every check) has not been timed in one run: the
+router's passes until clean do not fit in a working session at this congestion. B8's stages took:
+synthesis 7 min (4 threads), floorplan to global placement 20 min (8 threads), scan stitch,
+detailed placement, tree and global route 22 min (14 threads), and the router's first two passes
+55 and 93 min (12 threads). The window trial's passes suggest that the first three passes of the
+whole block take about four hours on 12 threads. For B7, extraction and GDS took 6 min and the
+sign-off run 50 min (`-j 6`, beside other runs). A route stopped after a pass and started again
+from its database repeats the router's costly first passes (window trial in B8's record), so a
+route cannot yet be split over two sessions.
 
 ### ECO for integer register 0
 
@@ -155,8 +159,10 @@ What `make ci` checks and what it does not:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-A clean clone of dc00367 passed `.ci/run`, started with nothing but PATH set and nothing else
-running, in 37 minutes on 8 threads (flow 35.0 minutes with the function checks and the ECO'd
+A clean clone of 0138aa1 passed `.ci/run`, started with nothing but PATH set, in 41 minutes on 8
+threads beside B8's detailed route on 12 (6 passed, 0 failed); a clean clone of da11d9e passed in
+38 minutes beside B8's back-end stages. A clean clone of dc00367 passed `.ci/run` with nothing
+else running in 37 minutes on 8 threads (flow 35.0 minutes with the function checks and the ECO'd
 copy's checks beside it, early run 1.8 minutes, faults 0.4 minutes; 6 passed, 0 failed). A clean
 clone of 025811c passed in 37 minutes beside a detailed route on 8 other threads. A clean clone of 1134b9f passed in 33 minutes beside a route on 6 threads. An earlier
 clean clone of 52523cc failed only its faults group, which then ran beside the flow before the
@@ -173,7 +179,10 @@ tree yet. The trunk halves its sinks by count and, with the middle block of macr
 some clock paths cross the block several times (one ring macro's path turns through six trunk
 buffers between x = 72 and 146 um); a trunk laid out around the block is not built.
 The port registers' spread of 56.9 ps from their mean at SS (own clock report) leaves 5.6 ps to
-the 62.5 ps limit. Hold cells are 4,884, 8% of the placed cells. The ECO stage has not yet run to
+the 62.5 ps limit. Hold cells are 4,884, 8% of the placed cells (B9 at global route: 4,809); a trace of B8's
+hold cells found 141 of 5,062 before macro inputs and the rest before registers and their
+logic, so the registers' clock spread (about 115 ps at SS after the tree), not the macros' hold
+needs, sets their number. The ECO stage has not yet run to
 its end on a routed database. The testbench does not run in Icarus 13, which crashes on its
 constructs, so the four-state run has a bench of its own. The reset test depends on its seed, as
 described above.
