@@ -51,7 +51,7 @@ B8 CTS  d24b94a      clock tree    +15.0 / 0             +7.0 fast      not run 
 B8 GR   d24b94a      global route  +10.1 / 0             +1.3 fast      0             not run  not read  about 62,000  not read  backend_fifth_pass
 T1 CTS  d24b94a      clock tree    +33.2 / 0             +8.0 fast      not run       not run  not read  61,721        not read  backend_fifth_pass
 T1 GR   d24b94a      global route  +7.2 / 0              +0.6 fast      0             not run  not read  about 61,700  not read  backend_fifth_pass
-B8 DR   d24b94a      detail route  not timed             not run        0             10,097   not read  about 62,000  not read  backend_fifth_pass
+B8 DR   d24b94a      detail route  not timed             not run        0             8,971    not read  about 62,000  not read  backend_fifth_pass
 B9 CTS  d24b94a      clock tree    +34.7 / 0             +9.0 fast      not run       not run  not read  61,565        not read  backend_fifth_pass
 B9 GR   d24b94a      global route  +7.5 / 0              +0.1 fast      0             not run  not read  about 61,600  not read  backend_fifth_pass
 ======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
@@ -74,5 +74,5 @@ after three had stopped on pins without access, and left no database. S7 bars AO
 and OA33x2. P7 is the back end's detailed placement of B8 (ideal clocks, with the port budgets
 that hold before the tree). T1 is the tree stage run again on P7 with the macro leaves on the
 trunk; B8's detailed route is described in its record (its DRC column gives the markers after
-the second pass, the last that ended). B9 is built from commit 6dd447c (B7's grid, the barred
+the third pass, the last that ended before this record). B9 is built from commit 6dd447c (B7's grid, the barred
 cells and T1's tree).

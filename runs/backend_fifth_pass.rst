@@ -163,14 +163,27 @@ The second pass took 93 minutes and left 10,097 markers (17 CPU-hours; peak 28.8
   Short                0    252     10    837      1     83      0     17      1     17      0      0
   eolKeepOut           0   2172      0    256      0    468      0    109      0     26      0      3
 
+The third pass took 75 minutes (13 CPU-hours) and left 8,971 markers, 11% fewer::
+
+  [INFO DRT-0199]   Number of violations = 8971.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    147      0    147      0     20      0     22      0
+  EOL                  0    426      0     80      0    105      0     22      0      1      0      3
+  Metal Spacing      235    116      0    382      0    254      0     96      0    112      0      3
+  NS Metal             0      0      0      0      0      1      0      0      0      0      0      0
+  Recheck              0    139      0     88      0      7      0      0      0      0      0      0
+  Rect Only            0    880      0    362      0    931      0    552      0      3      0      0
+  Short                0    242     10    700      1     90      4     24      0     13      0      3
+  eolKeepOut           0   1873      0    267      0    492      0    103      0      6      0      9
+
 The first two passes kept the ratio that the window trial had (1,994 to 576 there, 33,844 to
 10,097 here, both about 30%), so the window's later passes are a guide to the whole block's.
 
 Can a route be split across sessions?
 -------------------------------------
 
-At this rate the router's first three passes take about four hours on 12 threads, more than a
-working session leaves for sign-off after them. A route stopped after a pass (``ROUTE_END_ITER``)
+The router's first three passes took 3 hours 43 minutes on 12 threads, more than a working
+session leaves for sign-off after them. A route stopped after a pass (``ROUTE_END_ITER``)
 and started again from its database would let it run over two sessions, so this was tried on
 the window: routed to the end of its second pass (576 markers, 21 minutes on 3 threads beside
 B8's route), written, read again, global-routed incrementally as the ECO stage does, and routed

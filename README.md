@@ -62,7 +62,8 @@ the first pass, AO221x1, AO33x2 and OA33x2 two to three times that, so those thr
 markers from 3,307 to 704, but sign-off's own IR scripts on B7's database put the drop at the
 macros at 4.07% (every second strap: 3.06%, both on VSS), over the 3% limit, so the macro grid is
 back to B7's and B8 cannot be signed off on IR. B8 was routed with no pass cap on 12 threads: its first
-pass took 55 minutes and left 33,844 markers, its second 93 minutes and left 10,097. The route did not end within this session, so B8 has no final database,
+pass took 55 minutes and left 33,844 markers, its second 93 minutes and left 10,097, its third
+75 minutes and left 8,971. The route did not end within this session, so B8 has no final database,
 no sign-off run and no ECO stage; the figures of record stay B7's. Trials on a 40 by 40 um window
 of B7 (4,798 cells) showed the same per-pin marker rate everywhere and no large gain from removing
 the rails' stacks (6% fewer markers) or from two free sites beside each cell (same markers, 22%
@@ -97,9 +98,8 @@ route. Its detailed route is the next step.
 `make signoff` (clean checkout to GDS, then every check) has not been timed in one run: the
 router's passes until clean do not fit in a working session at this congestion. B8's stages took:
 synthesis 7 min (4 threads), floorplan to global placement 20 min (8 threads), scan stitch,
-detailed placement, tree and global route 22 min (14 threads), and the router's first two passes
-55 and 93 min (12 threads). The window trial's passes suggest that the first three passes of the
-whole block take about four hours on 12 threads. For B7, extraction and GDS took 6 min and the
+detailed placement, tree and global route 22 min (14 threads), and the router's first three passes
+55, 93 and 75 min (12 threads). For B7, extraction and GDS took 6 min and the
 sign-off run 50 min (`-j 6`, beside other runs). A route stopped after a pass and started again
 from its database repeats the router's costly first passes (window trial in B8's record), so a
 route cannot yet be split over two sessions.
