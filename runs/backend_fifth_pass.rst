@@ -176,6 +176,10 @@ The third pass took 75 minutes (13 CPU-hours) and left 8,971 markers, 11% fewer:
   Short                0    242     10    700      1     90      4     24      0     13      0      3
   eolKeepOut           0   1873      0    267      0    492      0    103      0      6      0      9
 
+The fourth pass is the first that reroutes only around markers. It had reached 60% after 23
+minutes with 5,498 markers counted when this record was written; the route was still running
+and is stopped with the session, so B8 has no routed database.
+
 The first two passes kept the ratio that the window trial had (1,994 to 576 there, 33,844 to
 10,097 here, both about 30%), so the window's later passes are a guide to the whole block's.
 

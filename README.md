@@ -63,7 +63,8 @@ markers from 3,307 to 704, but sign-off's own IR scripts on B7's database put th
 macros at 4.07% (every second strap: 3.06%, both on VSS), over the 3% limit, so the macro grid is
 back to B7's and B8 cannot be signed off on IR. B8 was routed with no pass cap on 12 threads: its first
 pass took 55 minutes and left 33,844 markers, its second 93 minutes and left 10,097, its third
-75 minutes and left 8,971. The route did not end within this session, so B8 has no final database,
+75 minutes and left 8,971, and its fourth, the first to reroute only around markers, had reached
+60% in 23 minutes with 5,498 markers counted when this README was written. The route did not end within this session, so B8 has no final database,
 no sign-off run and no ECO stage; the figures of record stay B7's. Trials on a 40 by 40 um window
 of B7 (4,798 cells) showed the same per-pin marker rate everywhere and no large gain from removing
 the rails' stacks (6% fewer markers) or from two free sites beside each cell (same markers, 22%
