@@ -548,9 +548,13 @@ puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before_
 set_dont_use $hold_cells
 report_corners cts_after_repair
 
-# Put a wide rule on the trunk
-# Double width and spacing on every tree net that drives no register keeps the trunk's delay low
-# and shields it from its neighbours.
+# Put a spaced rule on the trunk
+# Double spacing on every tree net that drives no register shields the trunk from its neighbours.
+# The wires keep the layers' own width: with double width, every layer from M2 to M7 being
+# rectangle-only, the joins of the wide wires to the vias' landings drew 1,440 of the 1,608 markers
+# left after the detailed router's fifth pass in run B9, and on a 20 by 20 um window of B9 the first
+# pass left 184 such markers with double width and none with the layers' width
+# (runs/backend_sixth_pass.rst).
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -568,7 +572,7 @@ proc tree_nets {net} {
   }
   return $nets
 }
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_ndr [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
@@ -580,7 +584,7 @@ foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
   $net setNonDefaultRule $trunk_ndr
   incr trunk_nets
 }
-puts "cts: $trunk_nets trunk nets on the wide rule"
+puts "cts: $trunk_nets trunk nets on the spaced rule"
 
 # Legalize
 detailed_placement

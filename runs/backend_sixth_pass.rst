@@ -1,0 +1,76 @@
+==================================
+Back end, sixth pass (runs B9, B10)
+==================================
+
+Run B9 (commit 6dd447c: B7's supply grid, the three barred cells and the tree with the macro
+leaves on the trunk) was routed in detail with no pass cap on 14 threads, from the global route
+that the fifth pass's record gives. Its markers after the fourth pass were mostly of one rule, on
+the clock trunk's nets, and the cause was found in the trunk's wide rule. Run B10 takes that fix.
+
+B9's detailed route
+===================
+
+``make route BACKEND_BUILD=build/backend_b9 NUM_CORES=14``, started from B9's ``5_1_grt.odb``.
+The router's own counts after each pass (one pass is one optimization iteration; "Rect Only" is
+the rectangle-only rule that the technology puts on every layer from M2 to M7)::
+
+  pass   wall (min)   markers   of them Rect Only   others
+  0        45.4       34,886        3,764           31,122
+  1        64.5       10,864        3,079            7,785
+  2        49.7        9,830        2,813            7,017
+  3        34.2        2,356        1,894              462
+  4        19.5        1,608        1,440              168
+  5        21.0        1,349        1,215              134
+
+B8 on 12 threads took 55, 93 and 75 minutes for its first three passes; B9 on 14 threads took 45,
+65 and 50 (2 hours 40 minutes) and left 9,830 markers after them (B8: 8,971). From the fourth
+pass on, the router reroutes only around markers, and the other markers fell to 134 while the
+rectangle-only markers fell by 15 to 25% a pass.
+
+Where the rectangle-only markers lie
+------------------------------------
+
+In the marker report after pass 4 (``5_route_drc.rpt-4.rpt``), every one of the 1,440
+rectangle-only markers lies on a clock net: 245 nets, among them trunk nets such as
+``clknet_trunk_1_50`` and the gated clocks of the clock gates that drive other gates and
+buffers. Each is a box of about 24 by 27 nm, three to a place, where a wire meets a via's
+landing (M2 363, M3 68, M4 529, M5 477, M6 3). These are the 554 nets that the tree stage puts on
+its wide rule (``create_ndr -width {*2} -spacing {*2}``): every tree net that drives no register.
+A wire of twice the layer's width that ends on a via whose landing has the layer's own width
+draws a shape that is not a rectangle, which the layers forbid. The markers of this rule also
+stood in B7's one pass (3,386) and in B8's passes (3,720, 3,024 and 2,728 after the first three), unnoticed among the
+others until the fourth pass left little else.
+
+Window trial
+------------
+
+A 20 by 20 um window of B9's global route (x 160 to 180 um, y 80 to 100 um, the densest in such
+markers after pass 1; 1,291 cells and 26 nets on the wide rule, every cell outside it removed, as
+in the fifth pass's window trials) was routed on 2 threads twice: once as built, once with the
+rule's width taken out and its double spacing kept::
+
+  trunk rule                 pass 0 markers   Rect Only   pass 1 markers   Rect Only
+  double width and spacing        430            184            199           149
+  double spacing only             161              0             40             0
+
+Without the width, no rectangle-only marker is drawn and the other markers fall too, since the
+router no longer works round the wide wires. The trial was stopped after pass 1.
+
+The change
+----------
+
+``flow/scripts/cts.tcl`` keeps the trunk's double spacing and drops its double width. The tree's
+timing was never computed with the wide wires (the stage puts the rule on after its repairs, and
+placement and global-route parasitics use the layers' own width), so only the extracted trunk
+delay changes: it rises by the trunk wires' doubled resistance, most of it common to launch and
+capture.
+
+B9's route was left running beside B10's tree stage and global route, for its later passes; it
+ends with this session and leaves no routed database.
+
+Run B10 to global route
+=======================
+
+B10 is B9 with the spaced trunk rule. Scan stitching and the back end's detailed placement have
+the same input keys as B9's, so B9's databases of those stages were taken as B10's, and the tree
+stage was run again on 4 threads beside B9's route.
