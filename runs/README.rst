@@ -7,54 +7,57 @@ corner with 5% OCV, 10% on the macros and 40 ps of uncertainty, with ideal clock
 clock tree and propagated clocks after it. Hold is read after the tree at the corner named.
 DRC and IR are not judged before routing, so those columns read "not run". The records below the table give the cause and the fix.
 
-======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
-Run     RTL          Stage         Setup WNS / TNS (ps)  Hold WNS (ps)  Overflow      DRC      Area um2  Cells         Util (L)  Record
-======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
-S1      71dfce0      synthesis     not timed             not run        not run       not run  11,884    53,312        not run   trial_placement
-P1      71dfce0      placement     +65.8 / 0             not run        not run       not run  not kept  not kept      not kept  trial_placement
-P2      e064b98      placement     -819 / -1,426,571     not run        not run       not run  not kept  not kept      not kept  trial_placement
-S2      e064b98      synthesis     not timed             not run        not run       not run  11,912    53,685        not run   half_lanes
-S3      e064b98 H=4  synthesis     not timed             not run        not run       not run  11,973    54,161        not run   half_lanes
-S4      e064b98 H=6  synthesis     not timed             not run        not run       not run  11,913    53,729        not run   half_lanes
-P3      e064b98      placement     +85.1 / 0             not run        0 (trial GR)  not run  12,929    54,530        46.8%     trial_placement
-B1 CTS  e064b98      clock tree    +44.8 / 0             +1.0 fast      not run       not run  not read  64,753        not read  backend_first_pass
-B1 GR   e064b98      global route  +10.1 / 0             0.0 slow       0             not run  not read  about 64,780  not read  backend_first_pass
-S5      bed6943      synthesis     not timed             not run        not run       not run  11,927    53,498        not run   backend_second_pass
-P4      bed6943      placement     +125.7 / 0            not run        0 (trial GR)  not run  12,908    54,020        46.7%     backend_second_pass
-B2 CTS  bed6943      clock tree    +25.6 / 0             +4.5 fast      not run       not run  not read  60,187        not read  backend_second_pass
-B2 GR   bed6943      global route  +6.0 / 0              +1.6 fast      0             not run  not read  about 60,210  not read  backend_second_pass
-B3 CTS  bed6943      clock tree    +42.4 / 0             -40.9 fast     not run       not run  not read  61,466        not read  backend_second_pass
-B3 GR   bed6943      global route  +8.6 / 0              +1.3 fast      0             not run  not read  not read      not read  backend_second_pass
-B4 CTS  bed6943      clock tree    +5.3 / 0              -13.0 fast     not run       not run  not read  61,618        not read  backend_second_pass
-B4 GR   bed6943      global route  -3.6 / -5.1           -5.4 fast      0             not run  not read  not read      not read  backend_second_pass
-B5 CTS  bed6943      clock tree    +8.7 / 0              +1.0 fast      not run       not run  not read  61,618        not read  backend_second_pass
-B5 GR   bed6943      global route  +8.2 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_second_pass
-B5 DR   bed6943      detail route  not timed             not run        0             70,328   not read  not read      not read  backend_third_pass
-P5      bed6943      placement     +27.7 / 0             not run        not run       not run  13,044    55,368        46.5%     backend_third_pass
-B6 CTS  bed6943      clock tree    +0.9 / 0              -8.9 fast      not run       not run  not read  not read      not read  backend_third_pass
-B6 GR   bed6943      global route  +6.0 / 0              +0.2 fast      0             not run  not read  63,465        not read  backend_third_pass
-B6 DR   bed6943      detail route  -24.0 / -174.7        -4.6 fast      0             53,613   not read  63,465        not read  backend_third_pass
-B6 SO   bed6943      sign-off      -24.0 / -174.7        -4.6 FF        0             fail     14,033    63,465        50.0%     backend_third_pass
-S6      d24b94a      synthesis     not timed             not run        not run       not run  11,928    53,937        not run   backend_fourth_pass
-P6      d24b94a      placement     +82.6 / 0             not run        not run       not run  13,049    55,709        46.5%     backend_fourth_pass
-B7a CTS d24b94a      clock tree    +1.2 / 0              +0.4 fast      not run       not run  not read  62,995        not read  backend_fourth_pass
-B7a GR  d24b94a      global route  +27.8 / 0             +1.2 fast      0             not run  not read  not read      not read  backend_fourth_pass
-B7 CTS  d24b94a      clock tree    +1.5 / 0              +8.9 fast      not run       not run  not read  61,620        not read  backend_fourth_pass
-B7 GR   d24b94a      global route  +7.1 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_fourth_pass
-B7 DR   d24b94a      detail route  -12.2 / -19.8         +0.5 fast      0             37,521   not read  61,651        not read  backend_fourth_pass
-B7 SO   d24b94a      sign-off      -12.2 / -19.8         +0.5 FF        0             fail     13,732    61,651        48.9%     backend_fourth_pass
-E1 GR   d24b94a+ECO  ECO global    +36.6 expected        +51.7 fast     0             not run  not read  61,671        not read  eco_zero_dest
-E1 DR   d24b94a+ECO  ECO route     not run               not run        0             stopped  not read  61,671        not read  eco_zero_dest
-S7      d24b94a      synthesis     not timed             not run        not run       not run  11,945    53,942        not run   backend_fifth_pass
-P7      d24b94a      placement     -49.3 / -49.3         not run        not run       not run  not read  55,831        not read  backend_fifth_pass
-B8 CTS  d24b94a      clock tree    +15.0 / 0             +7.0 fast      not run       not run  not read  62,005        not read  backend_fifth_pass
-B8 GR   d24b94a      global route  +10.1 / 0             +1.3 fast      0             not run  not read  about 62,000  not read  backend_fifth_pass
-T1 CTS  d24b94a      clock tree    +33.2 / 0             +8.0 fast      not run       not run  not read  61,721        not read  backend_fifth_pass
-T1 GR   d24b94a      global route  +7.2 / 0              +0.6 fast      0             not run  not read  about 61,700  not read  backend_fifth_pass
-B8 DR   d24b94a      detail route  not timed             not run        0             8,971    not read  about 62,000  not read  backend_fifth_pass
-B9 CTS  d24b94a      clock tree    +34.7 / 0             +9.0 fast      not run       not run  not read  61,565        not read  backend_fifth_pass
-B9 GR   d24b94a      global route  +7.5 / 0              +0.1 fast      0             not run  not read  about 61,600  not read  backend_fifth_pass
-======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+=======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+Run      RTL          Stage         Setup WNS / TNS (ps)  Hold WNS (ps)  Overflow      DRC      Area um2  Cells         Util (L)  Record
+=======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+S1       71dfce0      synthesis     not timed             not run        not run       not run  11,884    53,312        not run   trial_placement
+P1       71dfce0      placement     +65.8 / 0             not run        not run       not run  not kept  not kept      not kept  trial_placement
+P2       e064b98      placement     -819 / -1,426,571     not run        not run       not run  not kept  not kept      not kept  trial_placement
+S2       e064b98      synthesis     not timed             not run        not run       not run  11,912    53,685        not run   half_lanes
+S3       e064b98 H=4  synthesis     not timed             not run        not run       not run  11,973    54,161        not run   half_lanes
+S4       e064b98 H=6  synthesis     not timed             not run        not run       not run  11,913    53,729        not run   half_lanes
+P3       e064b98      placement     +85.1 / 0             not run        0 (trial GR)  not run  12,929    54,530        46.8%     trial_placement
+B1 CTS   e064b98      clock tree    +44.8 / 0             +1.0 fast      not run       not run  not read  64,753        not read  backend_first_pass
+B1 GR    e064b98      global route  +10.1 / 0             0.0 slow       0             not run  not read  about 64,780  not read  backend_first_pass
+S5       bed6943      synthesis     not timed             not run        not run       not run  11,927    53,498        not run   backend_second_pass
+P4       bed6943      placement     +125.7 / 0            not run        0 (trial GR)  not run  12,908    54,020        46.7%     backend_second_pass
+B2 CTS   bed6943      clock tree    +25.6 / 0             +4.5 fast      not run       not run  not read  60,187        not read  backend_second_pass
+B2 GR    bed6943      global route  +6.0 / 0              +1.6 fast      0             not run  not read  about 60,210  not read  backend_second_pass
+B3 CTS   bed6943      clock tree    +42.4 / 0             -40.9 fast     not run       not run  not read  61,466        not read  backend_second_pass
+B3 GR    bed6943      global route  +8.6 / 0              +1.3 fast      0             not run  not read  not read      not read  backend_second_pass
+B4 CTS   bed6943      clock tree    +5.3 / 0              -13.0 fast     not run       not run  not read  61,618        not read  backend_second_pass
+B4 GR    bed6943      global route  -3.6 / -5.1           -5.4 fast      0             not run  not read  not read      not read  backend_second_pass
+B5 CTS   bed6943      clock tree    +8.7 / 0              +1.0 fast      not run       not run  not read  61,618        not read  backend_second_pass
+B5 GR    bed6943      global route  +8.2 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_second_pass
+B5 DR    bed6943      detail route  not timed             not run        0             70,328   not read  not read      not read  backend_third_pass
+P5       bed6943      placement     +27.7 / 0             not run        not run       not run  13,044    55,368        46.5%     backend_third_pass
+B6 CTS   bed6943      clock tree    +0.9 / 0              -8.9 fast      not run       not run  not read  not read      not read  backend_third_pass
+B6 GR    bed6943      global route  +6.0 / 0              +0.2 fast      0             not run  not read  63,465        not read  backend_third_pass
+B6 DR    bed6943      detail route  -24.0 / -174.7        -4.6 fast      0             53,613   not read  63,465        not read  backend_third_pass
+B6 SO    bed6943      sign-off      -24.0 / -174.7        -4.6 FF        0             fail     14,033    63,465        50.0%     backend_third_pass
+S6       d24b94a      synthesis     not timed             not run        not run       not run  11,928    53,937        not run   backend_fourth_pass
+P6       d24b94a      placement     +82.6 / 0             not run        not run       not run  13,049    55,709        46.5%     backend_fourth_pass
+B7a CTS  d24b94a      clock tree    +1.2 / 0              +0.4 fast      not run       not run  not read  62,995        not read  backend_fourth_pass
+B7a GR   d24b94a      global route  +27.8 / 0             +1.2 fast      0             not run  not read  not read      not read  backend_fourth_pass
+B7 CTS   d24b94a      clock tree    +1.5 / 0              +8.9 fast      not run       not run  not read  61,620        not read  backend_fourth_pass
+B7 GR    d24b94a      global route  +7.1 / 0              +0.2 fast      0             not run  not read  not read      not read  backend_fourth_pass
+B7 DR    d24b94a      detail route  -12.2 / -19.8         +0.5 fast      0             37,521   not read  61,651        not read  backend_fourth_pass
+B7 SO    d24b94a      sign-off      -12.2 / -19.8         +0.5 FF        0             fail     13,732    61,651        48.9%     backend_fourth_pass
+E1 GR    d24b94a+ECO  ECO global    +36.6 expected        +51.7 fast     0             not run  not read  61,671        not read  eco_zero_dest
+E1 DR    d24b94a+ECO  ECO route     not run               not run        0             stopped  not read  61,671        not read  eco_zero_dest
+S7       d24b94a      synthesis     not timed             not run        not run       not run  11,945    53,942        not run   backend_fifth_pass
+P7       d24b94a      placement     -49.3 / -49.3         not run        not run       not run  not read  55,831        not read  backend_fifth_pass
+B8 CTS   d24b94a      clock tree    +15.0 / 0             +7.0 fast      not run       not run  not read  62,005        not read  backend_fifth_pass
+B8 GR    d24b94a      global route  +10.1 / 0             +1.3 fast      0             not run  not read  about 62,000  not read  backend_fifth_pass
+T1 CTS   d24b94a      clock tree    +33.2 / 0             +8.0 fast      not run       not run  not read  61,721        not read  backend_fifth_pass
+T1 GR    d24b94a      global route  +7.2 / 0              +0.6 fast      0             not run  not read  about 61,700  not read  backend_fifth_pass
+B8 DR    d24b94a      detail route  not timed             not run        0             8,971    not read  about 62,000  not read  backend_fifth_pass
+B9 CTS   d24b94a      clock tree    +34.7 / 0             +9.0 fast      not run       not run  not read  61,565        not read  backend_fifth_pass
+B9 GR    d24b94a      global route  +7.5 / 0              +0.1 fast      0             not run  not read  about 61,600  not read  backend_fifth_pass
+B9 DR    d24b94a      detail route  not timed             not run        0             1,170    not read  about 61,600  not read  backend_sixth_pass
+B10 CTS  d24b94a      clock tree    +11.2 / 0             +6.4 fast      not run       not run  not read  61,565        not read  backend_sixth_pass
+B10 GR   d24b94a      global route  +7.0 / 0              +1.4 fast      0             not run  not read  about 61,600  not read  backend_sixth_pass
+=======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
 L-shaped core for P3. Cells count standard cells and macros; P3's count excludes the 2,785 taps.
@@ -75,4 +78,6 @@ and OA33x2. P7 is the back end's detailed placement of B8 (ideal clocks, with th
 that hold before the tree). T1 is the tree stage run again on P7 with the macro leaves on the
 trunk; B8's detailed route is described in its record (its DRC column gives the markers after
 the third pass, the last that ended before this record). B9 is built from commit 6dd447c (B7's grid, the barred
-cells and T1's tree).
+cells and T1's tree). B9 DR's DRC column gives the markers after its pass 6 (of passes 0
+to 6 that ended before it was stopped). B10 is B9 with the trunk's rule at double spacing and the
+layers' own width (commit 58018aa).

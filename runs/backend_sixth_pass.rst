@@ -1,6 +1,6 @@
-==================================
+===================================
 Back end, sixth pass (runs B9, B10)
-==================================
+===================================
 
 Run B9 (commit 6dd447c: B7's supply grid, the three barred cells and the tree with the macro
 leaves on the trunk) was routed in detail with no pass cap on 14 threads, from the global route
@@ -21,6 +21,7 @@ the rectangle-only rule that the technology puts on every layer from M2 to M7)::
   3        34.2        2,356        1,894              462
   4        19.5        1,608        1,440              168
   5        21.0        1,349        1,215              134
+  6        14.3        1,170        1,059              111
 
 B8 on 12 threads took 55, 93 and 75 minutes for its first three passes; B9 on 14 threads took 45,
 65 and 50 (2 hours 40 minutes) and left 9,830 markers after them (B8: 8,971). From the fourth
@@ -65,8 +66,13 @@ placement and global-route parasitics use the layers' own width), so only the ex
 delay changes: it rises by the trunk wires' doubled resistance, most of it common to launch and
 capture.
 
-B9's route was left running beside B10's tree stage and global route, for its later passes; it
-ends with this session and leaves no routed database.
+A third variant, double width on M6 and M7 only (``-width {M6 *2 M7 *2}``) with double spacing,
+also left 161 markers and no rectangle-only marker in pass 0 of the same window. It was not
+taken, because the global route of B10 (below) met timing with the layers' width throughout.
+
+B9's route ran beside B10's tree stage and global route until its pass 7 had reached 70% (1,092
+markers counted), 4 hours 20 minutes after it started, and was then stopped to free the machine
+for B10's route. It leaves no routed database.
 
 Run B10 to global route
 =======================
@@ -74,3 +80,29 @@ Run B10 to global route
 B10 is B9 with the spaced trunk rule. Scan stitching and the back end's detailed placement have
 the same input keys as B9's, so B9's databases of those stages were taken as B10's, and the tree
 stage was run again on 4 threads beside B9's route.
+
+=====================================  ======================  ======================
+Stage figure                           B9                      B10
+=====================================  ======================  ======================
+Trunk nets on the rule                 554, double width and   554, double spacing
+                                       spacing
+Tree stage after its repairs           +10.6 / +15.0 ps        +10.6 / +15.0 ps
+(SS setup, FF hold, before the rule)
+Tree stage's end (SS setup, FF hold)   +34.7 / +9.0 ps         +11.2 / +6.4 ps
+Hold cells at the tree stage           4,809                   4,809
+Global route (SS setup, FF hold)       +7.5 / +0.1 ps          +7.0 / +1.4 ps
+Hold buffers added at global route     0                       7
+Global route overflow, wire            0, 1,034,422 um         0, 1,034,257 um
+Worst setup skew at global route       171.2 ps                200.5 ps
+Worst hold skew at global route        -127.0 ps               -154.2 ps
+=====================================  ======================  ======================
+
+Everything up to the tree stage's repairs is the same in both runs, since the rule is put on
+after them. Placement parasitics see the rule's width, so B9's tree stage ended 24 ps better at
+SS than its repairs had left it, and B10's did not. At global route both meet timing after the
+stage's repairs, with no overflow on any layer (M2 54%, M3 59%, M4 45%, M5 40%, M6 23%, M7 20%).
+The narrower trunk has more resistance, and the worst clock latencies rose: the latest setup
+launch (``core.stage1.fp_pop_count[3]``) from 352 to 396 ps, and the worst hold pair now ends at a
+map entry at 394 ps against a launch at 262 ps. So the leaves' spread is wider in B10 by about
+30 ps at global route. The tree's trim ran before the rule in both runs, so it saw the same wires;
+why the wide trunk narrowed the spread at global route was not traced.
