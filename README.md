@@ -74,7 +74,20 @@ instead of 24, with 273 fewer hold cells; it is in the flow for the next run. Ru
 B7, the barred cells and T1's tree, commit 6dd447c) was built to global route at the end of this
 pass, on 3 threads beside B8's route: +34.7 ps of setup at SS and +9.0 ps of hold at FF after the
 tree (4,809 hold cells), and +7.5 / +0.1 ps with no overflow and 1,034,422 um of wire at global
-route. Its detailed route is the next step.
+route.
+
+**Sixth pass (runs B9 and B10, [runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)).** B9 was
+routed with no pass cap on 14 threads. Its first three passes took 45, 65 and 50 minutes and left
+9,830 markers; passes 3 to 6 took 34, 20, 21 and 14 minutes and left 2,356, 1,608, 1,349 and 1,170.
+From pass 3 on, most markers were of the rectangle-only rule that the technology puts on M2 to M7
+(1,059 of the 1,170), all on the 554 clock-tree nets that the tree stage had put on a rule of
+double width: the wide wires' joins to the vias' landings are not rectangles. On a 20 by 20 um
+window of B9, the same rule with the layers' own width and double spacing left 161 markers and
+none of that kind in the first pass, against 430 and 184. The tree stage now keeps only the double
+spacing (58018aa). B9's route was stopped in its pass 7 (1,092 markers) after 4 hours 20 minutes
+and left no database. Run B10 (B9 with that rule) reached global route with +7.0 ps of setup at SS
+and +1.4 ps of hold at FF, no overflow and 1,034,257 um of wire; the narrower trunk widened the
+worst clock skew at global route by about 30 ps. Its detailed route is the next step.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -100,7 +113,7 @@ route. Its detailed route is the next step.
 router's passes until clean do not fit in a working session at this congestion. B8's stages took:
 synthesis 7 min (4 threads), floorplan to global placement 20 min (8 threads), scan stitch,
 detailed placement, tree and global route 22 min (14 threads), and the router's first three passes
-55, 93 and 75 min (12 threads). For B7, extraction and GDS took 6 min and the
+55, 93 and 75 min (12 threads); B9's took 45, 65 and 50 min on 14 threads. For B7, extraction and GDS took 6 min and the
 sign-off run 50 min (`-j 6`, beside other runs). A route stopped after a pass and started again
 from its database repeats the router's costly first passes (window trial in B8's record), so a
 route cannot yet be split over two sessions.
