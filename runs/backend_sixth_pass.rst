@@ -106,3 +106,22 @@ launch (``core.stage1.fp_pop_count[3]``) from 352 to 396 ps, and the worst hold 
 map entry at 394 ps against a launch at 262 ps. So the leaves' spread is wider in B10 by about
 30 ps at global route. The tree's trim ran before the rule in both runs, so it saw the same wires;
 why the wide trunk narrowed the spread at global route was not traced.
+
+B10's detailed route
+====================
+
+``make route BACKEND_BUILD=build/backend_b10 NUM_CORES=14``, started from B10's ``5_1_grt.odb``
+after B9's route was stopped. Its first pass against B9's::
+
+  figure                      B9 pass 0        B10 pass 0
+  wall time (14 threads)      45.4 min         34.9 min
+  markers                     34,886           28,447
+  of them Rect Only           3,764            0
+  M2 eolKeepOut / Short       9,718 / 1,408    9,993 / 1,523
+  M6 Metal Spacing            2,622            2,502
+  wire after the pass         909,450 um       908,657 um
+
+The rule's markers are gone and the first pass took 23% less time. The markers of other kinds
+fell from 31,122 to 28,447, most of the fall on M3 to M5 (spacing, cut spacing and recheck), where
+the wide wires had run; M2's eolKeepOut and shorts at the cells' pins rose by 3% and 8%. The window of the trial above, routed with the new rule to its end on one
+thread, went from 161 markers after pass 0 to 40, 20, 4 and 4 after passes 1 to 4.
