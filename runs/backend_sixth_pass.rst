@@ -124,4 +124,10 @@ after B9's route was stopped. Its first pass against B9's::
 The rule's markers are gone and the first pass took 23% less time. The markers of other kinds
 fell from 31,122 to 28,447, most of the fall on M3 to M5 (spacing, cut spacing and recheck), where
 the wide wires had run; M2's eolKeepOut and shorts at the cells' pins rose by 3% and 8%. The window of the trial above, routed with the new rule to its end on one
-thread, went from 161 markers after pass 0 to 40, 20, 4 and 4 after passes 1 to 4.
+thread, went from 161 markers after pass 0 to 40, 20, 4, 4 and 0 after passes 1 to 5, and the router
+ended by itself (55 minutes on one thread, beside B10's route).
+
+B10's second pass had reached 50% with 22,417 markers counted after 31 minutes when this record
+was written (B9's second pass: 60% with 22,537 after 30 minutes). The route ends with the session
+and leaves no routed database; B10's global route (``build/backend_b10/5_1_grt.odb``) is where the
+next route starts.

@@ -88,8 +88,9 @@ spacing (58018aa). B9's route was stopped in its pass 7 (1,092 markers) after 4 
 and left no database. Run B10 (B9 with that rule) reached global route with +7.0 ps of setup at SS
 and +1.4 ps of hold at FF, no overflow and 1,034,257 um of wire; the narrower trunk widened the
 worst clock skew at global route by about 30 ps. Its router's first pass took 35 minutes (B9: 45)
-and left 28,447 markers (B9: 34,886), none of the rectangle-only kind. The route was still running
-when this README was written and ends with the session; B10's full route is the next step.
+and left 28,447 markers (B9: 34,886), none of the rectangle-only kind. On the window, the new rule routed
+to no marker in six passes, the router ending by itself. B10's route was in its second pass when
+this README was written and ends with the session; B10's full route is the next step.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
