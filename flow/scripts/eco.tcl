@@ -1,8 +1,9 @@
 # Seacoast-REN timing ECO on the routed database
 
 # The routed database is extracted, the last setup and hold misses at both corners are repaired
-# with the cells placed in the gaps, and only the nets whose pins changed or moved are routed
-# again. With nothing to repair the database is written unchanged.
+# with the cells placed in the gaps, and only the nets whose pins changed or moved, and the signal
+# nets of the routing stage's last markers, are routed again. With nothing to repair and no marker
+# the database is written unchanged.
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_route.odb
 # Every legalization keeps a free site on either side of each cell, as placement did.
@@ -62,7 +63,49 @@ set hold_margin 5
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $slew_misses slew and $cap_misses capacitance misses"
-if {$worst >= [expr {min($setup_margin, $hold_margin)}] && $slew_misses == 0 && $cap_misses == 0} {
+# The routing stage's last markers
+# The router's final report names the nets of each marker it could not clear. Every signal net
+# named there loses its wires and is routed again below with the touched nets. A line that is
+# neither a marker's type, its sources nor its box, or a net that is not in the database, stops
+# the stage, so that an unread report never passes as a clean route.
+set route_report $reports/5_route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco: the routing stage's marker report $route_report is missing"
+}
+set route_markers 0
+set marker_nets {}
+set handle [open $route_report]
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[string match "violation type:*" $line]} {
+    incr route_markers
+  } elseif {[string match "srcs:*" $line]} {
+    foreach source [lrange [split $line] 1 end] {
+      if {$source eq ""} continue
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        close $handle
+        error "eco: marker net $name of $route_report is not in the database"
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set marker_nets [$net getName] $net
+    }
+  } elseif {![string match "bbox =*" $line]} {
+    close $handle
+    error "eco: unread line in $route_report: $line"
+  }
+}
+close $handle
+puts "eco: routing stage left $route_markers markers on [dict size $marker_nets] signal nets"
+
+if {$worst >= [expr {min($setup_margin, $hold_margin)}] && $slew_misses == 0 && $cap_misses == 0 && \
+    $route_markers == 0} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_3_eco.odb
   exit
@@ -168,7 +211,7 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed} {
+  if {$changed || [dict exists $marker_nets $name]} {
     dict set touched $name $net
   }
 }
@@ -179,7 +222,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $neighbours] cells beside them,\
-  [dict size $touched] nets to route again"
+  [dict size $marker_nets] nets of the routing stage's markers, [dict size $touched] nets to route again"
 
 # Route the touched nets
 # Should the router still find a pin without an access point, that pin's net loses its wires too
@@ -222,6 +265,14 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
+set eco_report $reports/5_3_eco_drc.rpt
+if {![file exists $eco_report]} {
+  error "eco: the router's marker report $eco_report is missing"
+}
+set handle [open $eco_report]
+set eco_markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "eco: the router left $eco_markers markers"
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
