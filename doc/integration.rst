@@ -135,8 +135,10 @@ The design is full scan with 16 chains. Connect ``scan_in[i]`` and
 high for shift and low for capture and functional operation. ``scan_en`` opens
 every clock gate of the block. Shift at up to 100 MHz, with 5 ns budgets on
 every scan port. The chains are of equal length within one flop (343 or 344
-of the 5,494 scan flops each, in runs B2 and B3) and are stitched after
-placement, so their order comes with the scan-inserted netlist. The kit's scan flop has only an inverting
+of the 5,502 scan flops each, in run B10; the chain report of the back end,
+``reports/3_scan_chains.rpt``, lists each chain's flops in order) and are
+stitched after placement, so their order comes with the scan-inserted netlist.
+The ECO for integer register 0 adds no flop and keeps these chains. The kit's scan flop has only an inverting
 output, so a chain may invert from input to output. Take the parity of each
 chain from that netlist.
 

@@ -3,15 +3,15 @@ rename,bench_cycles,594
 rename,bench_decode_latency_cycles,6
 rename,bench_flush_latency_cycles,8
 rename,bench_uops_per_cycle,10
-rename,cell_area_um2,8069.56
+rename,cell_area_um2,8081.68
 rename,core_area_um2,33699
 rename,die_area_um2,35303.8
 rename,excepted_endpoints,0
 rename,exceptions,2
-rename,hold_slack_ns,0.000505
+rename,hold_slack_ns,-0.016871
 rename,period_ns,1.25
-rename,power_mw,125.04
-rename,setup_slack_ns,-0.012234
-rename,synth_cells,53916
-rename,timed_endpoints,27960
-rename,wire_length_um,943000
+rename,power_mw,124.774
+rename,setup_slack_ns,0.019254
+rename,synth_cells,53921
+rename,timed_endpoints,27982
+rename,wire_length_um,909971

@@ -7,7 +7,7 @@ retire, and hands renamed groups to dispatch under credit flow control. It is on
 `rename`, on one clock, `core_clk`, at 800 MHz (1.25 ns) in ASAP7 at the SS corner, with 21 SRAM
 macros in an L-shaped outline whose northeast notch holds the branch-resolution unit.
 
-![Run B7, routed: placement density over the L-shaped core, macros in outline](runs/b7_final.png)
+![Run B10, routed with no router marker: placement density over the L-shaped core, macros in outline](runs/b10_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst)
@@ -22,6 +22,35 @@ section RTL change after freeze). The bench, equivalence, the gate-level runs an
 run pass on it. The outline stated at RTL freeze (a die box of 187.866 by 187.92 um,
 die_area_um2 35,304, with a 75.114 by 75.06 um northeast notch) is now a locked limit, and the
 flow builds it.
+
+**Run B10 is routed clean and is the run of record; it is not signed off.** B10 (flow and back
+end at 58018aa, RTL d24b94a) was rebuilt from an empty build folder: `make route` took 3 h 14 min
+on 14 threads (synthesis to global route 24 min; the detailed router ended by itself after pass
+32 with no marker, 2 h 50 min; pass table in runs/backend_sixth_pass.rst). The timing ECO stage was
+stopped (below), B10's `5_3_eco.odb` was copied by hand from `5_route.odb`, and finishing and GDS
+took 2 min. `signoff run signoff/rename.toml -D backend=build/backend_b10 -j 8 --record` then took
+about 13 minutes and ended **SIGNOFF FAIL rename: 23 passed; failed: routing, drc, lvs, slack,
+electrical, faults**. Routing, DRC and LVS failed only on the pending rows of B7 that no longer
+had anything under them (the router's rules and shorts, the deck's judged markers and LVS's
+shorts are clean), and electrical likewise (no slew miss). The rows were removed afterwards.
+What fails in B10:
+
+- **Hold at FF, both modes: -16.9 ps at 14 of 13,150 endpoints** (TNS -105 ps), from the integer
+  free list's staging flops into the even ring macro's write data. Setup at SS passes (+19.3 ps).
+  The ECO stage (`flow/scripts/eco.tcl`) repaired it with 16 cells, but its router, on the routed
+  database, re-read every net's 810,069 guides and counted 3.5 million markers at 90% of its first
+  pass (38 GB after 15 minutes), so it was stopped. The same behaviour stopped run E1 below.
+- **Faults:** the two recorded floorplan faults need the flow's detailed placement
+  (`build/flow/3_place.odb`), which `make route` does not build; they errored before their fault
+  was applied. This run did not run `make place` first.
+
+The project's own checks on B10's final database pass (`make own-checks`): floorplan check (49.0%
+over the L, SLVT 14.8% of 61,603 cells, 16 chains of 343 to 344 flops), scan shift of all 16
+chains and the four-state run. The ECO for integer register 0 was run to its global step on B10
+(`make eco-layout-global`): 20 of 64,433 instances touched (0.03%), every macro kept; its detailed
+route, for the same router reason, was not started. `make signoff` as one command has not been
+timed. Run B7's account follows for its history; its figures in the table below are superseded
+where B10's are given in the status above.
 
 **The design is routed but not signed off.** Run B7 (commit 52523cc for the flow and back end;
 [runs/backend_fourth_pass.rst](runs/backend_fourth_pass.rst)) went from that RTL through scan,
