@@ -127,7 +127,57 @@ the wide wires had run; M2's eolKeepOut and shorts at the cells' pins rose by 3%
 thread, went from 161 markers after pass 0 to 40, 20, 4, 4 and 0 after passes 1 to 5, and the router
 ended by itself (55 minutes on one thread, beside B10's route).
 
-B10's second pass had reached 50% with 22,417 markers counted after 31 minutes when this record
-was written (B9's second pass: 60% with 22,537 after 30 minutes). The route ends with the session
-and leaves no routed database; B10's global route (``build/backend_b10/5_1_grt.odb``) is where the
-next route starts.
+B10's route to its end
+======================
+
+B10 was rebuilt from an empty build folder on a new machine (``make route
+BACKEND_BUILD=build/backend_b10 NUM_CORES=14``, 3 h 14 min in all). Synthesis to global route took
+24 minutes and gave the same figures as the first build (tree stage +11.2 / +6.4 ps, 4,809 hold
+cells; global route +7.0 / +1.4 ps), so the flow repeats exactly up to the router. The detailed
+router then ran 2 h 50 min and ended by itself after pass 32 with no marker, without a pass cap.
+Its passes, from the routing log (wall time on 14 threads, markers after the pass)::
+
+  pass  time    markers     pass  time    markers     pass  time    markers
+  0     19:14   28,447      11    1:02    6           22    1:21    4
+  1     23:55    7,117      12    2:38    6           23    1:21    4
+  2     18:41    6,140      13    1:11    6           24    1:21    4
+  3     10:23      180      15    2:37    6           25    0:18    7
+  4      1:37       18      16    1:17    6           26    2:56    7
+  5      4:10       12      17    0:41    29          27    0:27    3
+  6      4:54       12      18    14:50   19          28    6:49    3
+  7      1:17        9      19    9:13    19          29    0:18    1
+  8      4:47        9      20    9:14    19          30    8:24    1
+  9      1:37        7      21    1:21    4           31    7:44    1
+  10     2:52        7                                32    0:30    0
+
+(Pass 14's line was not in the log excerpt read.) The first pass took 19 minutes here against 35 in
+the first build, which ran beside other work. Four passes bring the markers from 28,447 to 18;
+the next 28 passes, most of them on one thread, circle over a handful. From pass 9 on, every
+marker left was an M6 spacing marker or short at one place over log macro
+``history.log.gen_bank[0]`` (x 131 to 137 um, y 12 to 17 um): signal wires to the log macros'
+write data pins against the via stacks that join the macro's M5 straps to the M8 strap. The
+router's peak memory was 29.4 GB.
+
+Sign-off and the timing ECO on B10
+==================================
+
+The timing ECO stage (``flow/scripts/eco.tcl``) read the routed database with its own extraction:
+setup +19.3 ps and hold +10.3 ps at SS, hold -16.9 ps (TNS -105 ps) at FF, no slew or
+capacitance miss. Its buffering repair added or resized 16 cells, took the wires off 307 nets
+(the cells' own nets and their neighbours'), and started the router. The router read all 810,069
+guides of the database and counted 2.6 to 3.6 million markers through its first pass, at 38 GB
+after 15 minutes, and was stopped. B10's ``5_3_eco.odb`` was then copied by hand from
+``5_route.odb`` and finished (GDS in 2 min): SS +19.3 / +10.3 ps, FF +314.0 / -16.9 ps,
+61,603 cells, 9,092 of them SLVT (14.8%).
+
+``signoff run signoff/rename.toml --record`` (about 13 minutes with ``-j 8``) failed on hold at FF
+in both modes (-16.871 ps at 14 endpoints), on the faults group (the two floorplan faults need the
+flow's detailed placement, ``build/flow/3_place.odb``, which that build had not made), and on
+pending rows of B7 that no longer had a miss under them (routing, DRC, LVS, electrical and the
+setup row), which were then removed. The routing, DRC and LVS checks themselves found nothing;
+IR passed. The 14 hold endpoints are the even ring macro's write data from the integer free
+list's staging registers. In the worst path the launch clock reaches the register at 169 ps
+through a cloned clock gate and leaf buffer 76, and the macro's clock pin at 230 ps through leaf
+buffer 628: the macro is clocked about 60 ps after the registers that write it, and the tree
+stage's hold margin (15 ps) and global route's repair to zero did not cover the change in the
+wires' parasitics from global to detailed routing.

@@ -1,9 +1,11 @@
 # Seacoast-REN timing ECO on the routed database
 
-# The routed database is extracted, the last setup and hold misses at both corners are repaired
-# with the cells placed in the gaps, and only the nets whose pins changed or moved, and the signal
-# nets of the routing stage's last markers, are routed again. With nothing to repair and no marker
-# the database is written unchanged.
+# The routed database is extracted, and the last hold misses at the fast corner are first repaired
+# by swapping cells to another threshold-voltage flavour of the same layout, which needs no
+# routing. What is left (setup, hold, slew and capacitance misses at both corners) is repaired
+# with cells placed in the gaps, and only the nets whose pins changed or moved, and the signal
+# nets of the routing stage's last markers, are routed again. With nothing left to repair and no
+# marker the database is written with its wires unchanged.
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_route.odb
 # Every legalization keeps a free site on either side of each cell, as placement did.
@@ -104,9 +106,167 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: routing stage left $route_markers markers on [dict size $marker_nets] signal nets"
 
-if {$worst >= [expr {min($setup_margin, $hold_margin)}] && $slew_misses == 0 && $cap_misses == 0 && \
+# Hold by threshold-voltage swap
+# The kit's three flavours of a cell (SLVT, LVT, RVT) have one layout but for the implant layers:
+# their LEF views differ in nothing else, pins, obstructions and size included. A cell swapped to
+# another flavour therefore keeps every wire and access point and needs no routing. Each hold miss
+# at the fast corner is repaired this way first, in two phases, each of up to three rounds over
+# the misses left. Every swap is written to 5_3_eco_vt_swaps.rpt, and what the swaps cannot repair
+# goes to the buffering repair and the router below.
+#
+# Data paths: the cells of the miss's path, from the endpoint back to the launching register, are
+# made one flavour slower at a time. A swap is kept only if no pin of the cell falls below the
+# setup or the hold margin, or below its own slack before the swap where that was already less
+# (by more than 0.01 ps, the slack's rounding).
+#
+# Clock paths: a tree cell that only the capturing side passes is made one flavour faster, so that
+# the capture edge comes earlier, and one that only the launching side passes one flavour slower.
+# Such a cell drives many registers, so a swap is kept only if the worst setup slack at the slow
+# corner stays above the margin (or above what it was, where that was less), the worst and the
+# total hold slack at the fast corner get no worse, and the endpoint gains.
+proc flavour_step {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set new ${base}_ASAP7_75t_[lindex $order $index]
+  if {[llength [get_lib_cells -quiet */$new]] == 0} {
+    return ""
+  }
+  return $new
+}
+proc swap_to {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+proc pin_slacks {inst} {
+  set slacks {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    # A register's clock pin is judged by its data pins' checks, not by slack of its own.
+    if {[get_property $pin is_clock]} continue
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    # An unconstrained pin reads as a huge slack, or as no number at all.
+    if {![string is double -strict $setup]} { set setup 1e9 }
+    if {![string is double -strict $hold]} { set hold 1e9 }
+    lappend slacks $setup $hold
+  }
+  return $slacks
+}
+proc cell_keeps_margins {before after setup_margin hold_margin} {
+  foreach {setup hold} $before {new_setup new_hold} $after {
+    if {$new_setup < min($setup_margin, $setup - 0.01) || $new_hold < min($hold_margin, $hold - 0.01)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc design_slacks {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [list [expr {[sta::worst_slack_scene $slow max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $fast min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]
+}
+# The standard cells that drive the pins of a path, in the path's order
+proc path_cells {pins} {
+  set cells {}
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend cells [$inst getName]
+  }
+  return $cells
+}
+# For each hold miss under the margin, its endpoint and the cells to try, each with the direction
+# of its swap. The cells are listed before any swap, since a swap retimes the design and the paths
+# found before it are then gone. A path's pins run from the endpoint back to the clock's source;
+# the data path ends, going back, at the launching register's clock pin.
+proc hold_work {phase hold_margin} {
+  set work {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $hold_margin] {
+    set data_pins {}
+    set launch_pins {}
+    set in_clock 0
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} { set in_clock 1 }
+      if {$in_clock} { lappend launch_pins $pin } else { lappend data_pins $pin }
+    }
+    set tries {}
+    if {$phase eq "data"} {
+      foreach cell [path_cells $data_pins] { lappend tries $cell slower }
+    } else {
+      set launch [path_cells $launch_pins]
+      set capture [path_cells [[$path_end target_clk_path] pins]]
+      foreach cell $capture {
+        if {$cell ni $launch} { lappend tries $cell faster }
+      }
+      foreach cell $launch {
+        if {$cell ni $capture} { lappend tries $cell slower }
+      }
+    }
+    lappend work [get_full_name [$path_end pin]] $tries
+  }
+  return $work
+}
+set swap_report [open $reports/5_3_eco_vt_swaps.rpt w]
+puts $swap_report "# Threshold-voltage swaps of the timing ECO (phase, cell, master before, master after, endpoint)"
+foreach phase {data clock} {
+  set swaps($phase) 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set work [hold_work $phase $hold_margin]
+    if {[llength $work] == 0} break
+    puts "eco: $phase path swaps, round $round: [expr {[llength $work] / 2}] hold endpoints under\
+      $hold_margin ps at the fast corner"
+    set progress 0
+    foreach {endpoint tries} $work {
+      set endpoint_pin [get_pins $endpoint]
+      foreach {name direction} $tries {
+        set slack [get_property $endpoint_pin slack_min]
+        if {$slack >= $hold_margin} break
+        set inst [$block findInst $name]
+        set old [[$inst getMaster] getName]
+        set new [flavour_step $old $direction]
+        if {$new eq ""} continue
+        if {$phase eq "data"} {
+          set before [pin_slacks $inst]
+          swap_to $name $new
+          set keep [cell_keeps_margins $before [pin_slacks $inst] $setup_margin $hold_margin]
+        } else {
+          lassign [design_slacks] setup hold tns
+          swap_to $name $new
+          lassign [design_slacks] new_setup new_hold new_tns
+          set keep [expr {$new_setup >= min($setup_margin, $setup - 0.01) && $new_hold >= $hold - 0.01 && \
+            $new_tns >= $tns - 0.01 && [get_property $endpoint_pin slack_min] > $slack + 0.01}]
+        }
+        if {$keep} {
+          puts $swap_report "$phase $name $old $new $endpoint"
+          incr swaps($phase)
+          incr progress
+        } else {
+          swap_to $name $old
+        }
+      }
+    }
+    if {$progress == 0} break
+  }
+  puts "eco: $swaps($phase) swaps on $phase paths"
+}
+close $swap_report
+set worst [report_corners eco_after_swaps]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+
+if {$worst >= 0 && $slew_misses == 0 && $cap_misses == 0 && \
     $route_markers == 0} {
-  puts "eco: nothing to repair"
+  puts "eco: nothing left to repair by buffering or routing"
   write_db $::env(RESULTS_DIR)/5_3_eco.odb
   exit
 }
@@ -225,8 +385,7 @@ puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $nei
   [dict size $marker_nets] nets of the routing stage's markers, [dict size $touched] nets to route again"
 
 # Route the touched nets
-# Should the router still find a pin without an access point, that pin's net loses its wires too
-# and the router runs again, up to five times; any other error stops the stage.
+# The router is handed only the nets without wires (flow/scripts/eco_route.tcl).
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -235,44 +394,8 @@ set drt_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$drt_args} result]
-  set messages [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-  if {$attempt >= 5 || [llength $pins] == 0} {
-    error "eco: detailed_route failed: $result"
-  }
-  # Every pin that the router reports in one attempt loses its net's wires before the next. The
-  # database keeps the escapes of bus brackets in its names, as the message prints them, so the
-  # cell is looked up under the printed name first and under the name without escapes second.
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: detailed_route found no access point on $pin, whose cell is not in the database"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    puts "eco: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set eco_report $reports/5_3_eco_drc.rpt
-if {![file exists $eco_report]} {
-  error "eco: the router's marker report $eco_report is missing"
-}
-set handle [open $eco_report]
-set eco_markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "eco: the router left $eco_markers markers"
+source $::env(ECO_ROUTE_TCL)
+set eco_markers [eco_detailed_route eco $reports/5_3_eco_drc.rpt $drt_args]
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose

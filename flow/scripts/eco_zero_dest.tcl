@@ -155,40 +155,14 @@ if {$step eq "detailed"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   # Route the touched nets
-  # As in the timing ECO, a pin that the router finds without an access point loses its net's
-  # wires and the router runs again, up to five times. ROUTE_END_ITER stops each run after the
-  # pass of that number.
+  # As in the timing ECO, the router is handed only the nets without wires
+  # (flow/scripts/eco_route.tcl). ROUTE_END_ITER stops each run after the pass of that number.
   set drt_args {}
   if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
   }
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/7_zero_dest_drc.rpt -verbose 1 {*}$drt_args} result]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-    if {$attempt >= 5 || [llength $pins] == 0} {
-      error "zero_dest: detailed_route failed: $result"
-    }
-    # Every pin that the router reports in one attempt loses its net's wires before the next
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "zero_dest: detailed_route found no access point on $pin, whose cell is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      puts "zero_dest: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
+  source $::env(ECO_ROUTE_TCL)
+  eco_detailed_route zero_dest $reports/7_zero_dest_drc.rpt $drt_args
 
   # Fill the rows
   filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]

@@ -1,0 +1,91 @@
+# Seacoast-REN detailed routing of an ECO's touched nets
+
+# Sourced by the timing ECO and the ECO for integer register 0, after the touched nets have lost
+# their wires and global route has given them guides.
+#
+# The database keeps every net's global route from the routing stage. The router routes every net
+# that has guides, whether or not it still has its wires, so it is handed only the nets without
+# wires: every net that keeps its wires loses its guides first, and its guides are kept aside.
+# Should the router find a pin without an access point (DRT-1231), that pin's net loses its wires,
+# gets its guides back and the router runs again, up to five times; any other error stops the
+# stage. The marker count of the router's report is returned; a missing report is an error.
+
+proc eco_guides_aside {block} {
+  set aside {}
+  set cleared 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    if {[$net getWire] eq "NULL"} {
+      incr kept
+      continue
+    }
+    set saved {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] [$guide isCongested] [$guide isJumper]]
+    }
+    dict set aside [$net getName] $saved
+    $net clearGuides
+    incr cleared
+  }
+  puts "eco_route: $kept nets without wires keep their guides; $cleared routed nets lose theirs"
+  return $aside
+}
+
+proc eco_guides_back {net aside} {
+  set name [$net getName]
+  if {![dict exists $aside $name]} {
+    error "eco_route: no guides were kept for net $name"
+  }
+  foreach saved [dict get $aside $name] {
+    lassign $saved layer via_layer x1 y1 x2 y2 congested jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+  }
+}
+
+proc eco_detailed_route {prefix report drt_args} {
+  set block [ord::get_db_block]
+  set aside [eco_guides_aside $block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$drt_args} result]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    if {$attempt >= 5 || [llength $pins] == 0} {
+      error "$prefix: detailed_route failed: $result"
+    }
+    # The database keeps the escapes of bus brackets in its names, as the message prints them, so
+    # the cell is looked up under the printed name first and under the name without escapes second.
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "$prefix: detailed_route found no access point on $pin, whose cell is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "$prefix: no access point on $pin; its net [$net getName] is routed again (attempt $attempt)"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        eco_guides_back $net $aside
+      }
+    }
+  }
+  if {![file exists $report]} {
+    error "$prefix: the router's marker report $report is missing"
+  }
+  set handle [open $report]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  puts "$prefix: the router left $markers markers"
+  return $markers
+}
