@@ -38,7 +38,8 @@ KEY_FILES_cts = flow/scripts/cts.tcl flow/constraints/rename.sdc
 KEY_FILES_route_global = flow/scripts/route.tcl
 KEY_FILES_route = flow/scripts/route.tcl
 KEY_SETTINGS_route = $(ROUTE_END_ITER)
-KEY_FILES_eco = flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/constraints/rename.sdc
+KEY_FILES_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	flow/constraints/rename.sdc
 KEY_SETTINGS_eco = $(ROUTE_END_ITER)
 KEY_FILES_finish = flow/scripts/finish.tcl
 
@@ -81,6 +82,7 @@ $(BACKEND_BUILD)/5_route.odb: $(BACKEND_STAMPS)/route.key | $(BACKEND_BUILD)/5_1
 
 # Timing ECO on the routed database
 $(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.key | $(BACKEND_BUILD)/5_route.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco_extract.tcl) RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
 		ECO_ROUTE_TCL=$(call snapshot,eco_route.tcl) ROUTE_END_ITER=$(ROUTE_END_ITER)
 

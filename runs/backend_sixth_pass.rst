@@ -130,33 +130,35 @@ ended by itself (55 minutes on one thread, beside B10's route).
 B10's route to its end
 ======================
 
-B10 was rebuilt from an empty build folder on a new machine (``make route
-BACKEND_BUILD=build/backend_b10 NUM_CORES=14``, 3 h 14 min in all). Synthesis to global route took
-24 minutes and gave the same figures as the first build (tree stage +11.2 / +6.4 ps, 4,809 hold
-cells; global route +7.0 / +1.4 ps), so the flow repeats exactly up to the router. The detailed
-router then ran 2 h 50 min and ended by itself after pass 32 with no marker, without a pass cap.
-Its passes, from the routing log (wall time on 14 threads, markers after the pass)::
+B10 was rebuilt twice from an empty build folder, each time on a new machine (``make route
+BACKEND_BUILD=build/backend_b10 NUM_CORES=14``, 3 h 14 min in all both times). Synthesis to global
+route took 20 to 24 minutes and gave the same figures each time (tree stage +11.2 / +6.4 ps,
+4,809 hold cells; global route +7.0 / +1.4 ps), and the router's marker counts after each pass
+were the same in both builds (the first build's pass table, read from its log, has the same counts),
+so the flow repeats exactly. The detailed router ran 2 h 52 min
+and ended by itself with no marker, without a pass cap; its peak memory was 29.7 GB. Its passes,
+from the second build's routing log (wall time on 14 threads, markers after the pass)::
 
   pass  time    markers     pass  time    markers     pass  time    markers
-  0     19:14   28,447      11    1:02    6           22    1:21    4
-  1     23:55    7,117      12    2:38    6           23    1:21    4
-  2     18:41    6,140      13    1:11    6           24    1:21    4
-  3     10:23      180      15    2:37    6           25    0:18    7
-  4      1:37       18      16    1:17    6           26    2:56    7
-  5      4:10       12      17    0:41    29          27    0:27    3
-  6      4:54       12      18    14:50   19          28    6:49    3
-  7      1:17        9      19    9:13    19          29    0:18    1
-  8      4:47        9      20    9:14    19          30    8:24    1
-  9      1:37        7      21    1:21    4           31    7:44    1
-  10     2:52        7                                32    0:30    0
+  0     17:58   28,447      11    0:58    6           22    1:21    4
+  1     25:25    7,117      12    2:40    6           23    1:20    4
+  2     18:50    6,140      13    1:10    6           24    1:21    4
+  3     11:00      180      15    2:42    6           25    0:16    7
+  4      1:41       18      16    1:28    6           26    2:54    7
+  5      4:28       12      17    0:40    29          27    0:34    3
+  6      4:34       12      18    15:23   19          28    7:22    3
+  7      1:16        9      19    9:55    19          29    0:22    1
+  8      4:53        9      20    9:20    19          30    8:13    1
+  9      1:38        7      21    1:22    4           31    7:42    1
+  10     2:50        7                                32    0:25    0
 
-(Pass 14's line was not in the log excerpt read.) The first pass took 19 minutes here against 35 in
-the first build, which ran beside other work. Four passes bring the markers from 28,447 to 18;
-the next 28 passes, most of them on one thread, circle over a handful. From pass 9 on, every
-marker left was an M6 spacing marker or short at one place over log macro
-``history.log.gen_bank[0]`` (x 131 to 137 um, y 12 to 17 um): signal wires to the log macros'
-write data pins against the via stacks that join the macro's M5 straps to the M8 strap. The
-router's peak memory was 29.4 GB.
+The log has no pass 14 (no start line and no marker report), and passes 7, 9, 11, 13, 16, 21,
+27, 29 and 32 are the router's own "stubborn tiles" passes. Four passes bring the markers from
+28,447 to 18; the next 28, most of them on one thread, circle over a handful. From pass 5 on,
+every marker left was on M6 at one place over log macro ``history.log.gen_bank[0]`` (x 131 to
+138 um, y 12 to 18 um; pass 17's 29 markers also on M5 and V4 there), read from the router's
+report of each pass: signal wires to the log macros' write data pins against the via stacks that
+join the macro's M5 straps to the M8 strap.
 
 Sign-off and the timing ECO on B10
 ==================================

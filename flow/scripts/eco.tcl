@@ -44,14 +44,17 @@ proc report_corners {stage} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
-# Extract the routed wires
-# The platform has one rule set. Each corner reads its own copy of the SPEF with -corner, so that
-# the fast corner is not timed with the slow one's wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-file mkdir $::env(OBJECTS_DIR)
+# Read the routed wires' parasitics
+# The extractor re-encodes every net's wires and drops the router's patches from the database
+# (run B10's first ECO'd database lost them and failed sign-off's routing, DRC and LVS checks on
+# M2 minimum area, V1 enclosure and corner spacing). So the routed database is extracted in a
+# session of its own (flow/scripts/eco_extract.tcl), and this one reads its SPEF and extracts only
+# after the database is written. Each corner reads its own copy with -corner, so that the fast
+# corner is not timed with the slow one's wires.
 set spef $::env(OBJECTS_DIR)/5_3_eco_start.spef
-write_spef $spef
+if {![file exists $spef]} {
+  error "eco: the routed database's extraction $spef is missing"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -400,12 +403,14 @@ filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
 
-# Time the result on a fresh extraction
+# Time the result on a fresh extraction, after the database is written
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_3_eco_end.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_corners eco_end
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
