@@ -8,10 +8,10 @@ rename,core_area_um2,33699
 rename,die_area_um2,35303.8
 rename,excepted_endpoints,0
 rename,exceptions,2
-rename,hold_slack_ns,-0.016871
+rename,hold_slack_ns,0.006185
 rename,period_ns,1.25
-rename,power_mw,124.774
-rename,setup_slack_ns,0.019254
+rename,power_mw,124.783
+rename,setup_slack_ns,0.009448
 rename,synth_cells,53921
 rename,timed_endpoints,27982
 rename,wire_length_um,909971
