@@ -152,10 +152,8 @@ The views below are produced by ``make views`` from the final database, each
 corner's Liberty model in an OpenROAD session of its own (a second corner loaded
 would lend the model its delays), from an SDC without a driving cell on the
 inputs. ``make eco-views`` writes the same set for the ECO'd design into
-``build/eco/views``. They were last written from run B7, whose route is not clean
-(one pass of the detailed router, with shorts that LVS finds) and which is not
-signed off, so they serve to set up the chip's flow and not to close timing
-against.
+``build/eco/views``. The frozen views are written from run B10 with its timing
+ECO, which sign-off passes (see the README for the run and commit).
 
 =================  ==========================================================
 View               Contents
@@ -171,9 +169,11 @@ Pin order          the pins of each edge in order, with their layers
 =================  ==========================================================
 
 The timing models are written with the block's clock tree propagated, so every
-arc to and from a register carries the tree's insertion delay. In run B7 the
-registers' mean clock arrival is 295.5 ps at SS and 186.1 ps at FF
-(``scripts/clock_report.tcl``), and the macros' 317.0 ps and 202.5 ps. The port
+arc to and from a register carries the tree's insertion delay. In run B10 the
+registers' mean clock arrival is 291.2 ps at SS and 179.4 ps at FF (earliest
+233.5 and 143.7 ps, latest 355.7 and 237.5 ps; ``scripts/clock_report.tcl`` on
+the final database with its extraction), and the macros' mean 292.7 ps and
+183.4 ps. The port
 budgets of the interface (section Ports) are taken from the clock at the block's
 registers, not at its pin (the SDC names a register's clock pin as the reference
 of every port delay). Treat the block's ``core_clk`` pin as a clock sink with

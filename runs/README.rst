@@ -57,7 +57,9 @@ B9 GR    d24b94a      global route  +7.5 / 0              +0.1 fast      0      
 B9 DR    d24b94a      detail route  not timed             not run        0             1,170    not read  about 61,600  not read  backend_sixth_pass
 B10 CTS  d24b94a      clock tree    +11.2 / 0             +6.4 fast      not run       not run  not read  61,565        not read  backend_sixth_pass
 B10 GR   d24b94a      global route  +7.0 / 0              +1.4 fast      0             not run  not read  about 61,600  not read  backend_sixth_pass
-B10 DR   d24b94a      detail route  not timed             not run        0             28,447   not read  about 61,600  not read  backend_sixth_pass
+B10 DR   d24b94a      detail route  +19.3 / 0             -16.9 fast     0             0        not read  61,603        not read  backend_sixth_pass
+B10 ECO  d24b94a      timing ECO    +9.4 / 0              +6.2 fast      0             0        not read  61,603        49.0%     backend_sixth_pass
+B10 SO   d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     backend_sixth_pass
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -81,5 +83,7 @@ trunk; B8's detailed route is described in its record (its DRC column gives the 
 the third pass, the last that ended before this record). B9 is built from commit 6dd447c (B7's grid, the barred
 cells and T1's tree). B9 DR's DRC column gives the markers after its pass 6 (of passes 0
 to 6 that ended before it was stopped). B10 is B9 with the trunk's rule at double spacing and the
-layers' own width (commit 58018aa). B10 DR's DRC column gives the markers after its first pass (pass 0),
-the last that ended before this record.
+layers' own width (commit 58018aa). B10 DR is the route to its end (the router stopped by itself with no marker after pass 32),
+timed by the ECO stage's own extraction. B10 ECO is the timing ECO stage (38 threshold-voltage
+swaps, no routing, commit 95296c9), timed by the finishing stage; B10 SO is the whole sign-off run
+on it (SIGNOFF PASS), whose area column is sign-off's cell area.

@@ -183,3 +183,61 @@ through a cloned clock gate and leaf buffer 76, and the macro's clock pin at 230
 buffer 628: the macro is clocked about 60 ps after the registers that write it, and the tree
 stage's hold margin (15 ps) and global route's repair to zero did not cover the change in the
 wires' parasitics from global to detailed routing.
+
+The timing ECO by threshold-voltage swaps
+=========================================
+
+The kit's SLVT, LVT and RVT views of each cell are one layout: their LEF macros differ only in
+the implant layers' names (all 212 macros compared, names aside). A cell swapped to another
+flavour keeps every wire and access point. The ECO stage now repairs hold this way before any
+buffering (commit f71babb): for each hold miss under 5 ps at FF, the cells of its data path are
+made one flavour slower, from the endpoint back, each swap kept only if no pin of the cell falls
+below 5 ps of setup or hold (or below what it had); then tree cells that only the capture side
+passes are made faster and cells that only the launch side passes slower, each kept only if the
+block's worst setup at SS, worst and total hold at FF get no worse and the endpoint gains. Tried
+first on B10's tree-stage database with estimated wires (a bar of -40 ps): 110 data and 4 clock
+swaps took the worst hold from -64.0 to -28.0 ps.
+
+On B10's route (``5_3_eco.log``, ``reports/5_3_eco_vt_swaps.rpt``)::
+
+  eco_start:        slow setup +19.3 ps, hold +10.3 ps; fast setup +314.0 ps, hold -16.9 ps (TNS -105.0 ps)
+  data path swaps:  3 rounds, 16, 9 and 8 endpoints under 5 ps; 32 swaps
+                    (14 staging registers SDFHx1 LVT to RVT, 13 buffers LVT to RVT, 3 OR2 SLVT to LVT and RVT)
+  clock path swaps: 2 rounds, 8 and 1 endpoints; 6 swaps (the macro's leaf buffer 628 and two
+                    trunk buffers above it to SLVT, leaf buffer 627 to SLVT, leaf buffer 76 and the
+                    staging list's cloned clock gate to RVT)
+  eco_after_swaps:  slow setup +9.4 ps, hold +10.3 ps; fast setup +318.1 ps, hold +6.2 ps
+  eco: nothing left to repair by buffering or routing
+
+The clock swaps bring the ring macro's clock edge earlier and the staging registers' later; they
+cost 9.9 ps of setup at SS, whose worst path is now a log macro's read data into the even integer
+ring macro's read address.
+
+The first ECO'd database failed sign-off's routing (17,468 M2 minimum-area and thousands of
+corner-spacing markers), DRC (V1 enclosure by M2, M2 and M3 corner spacing) and LVS (6 wires
+missing from the GDS), although its timing passed. The stage had extracted the routed database
+in its own session before writing it, and the extractor re-encodes every net's wires and drops
+the router's patches. The stage now reads the SPEF of a separate extraction session
+(``flow/scripts/eco_extract.tcl``, commit 95296c9), and writes the database before it extracts
+anything. The same loss is the likely cause of the millions of markers that stopped B10's first timing
+ECO route (that stage had extracted the database it then routed): the router of the ECO for
+integer register 0, on a database derived from the patch-less one, counted 1,600,139 markers at
+30% of its first pass, and on the database with its patches 2,171 at the same point (run E2's
+record).
+The swaps repeated exactly on the rerun, and finishing and GDS took 14 minutes with extraction.
+
+Sign-off of B10
+===============
+
+``signoff run signoff/rename.toml -D flow=build/flow -D backend=build/backend_b10 -j 8 --record``
+(17 minutes): **SIGNOFF PASS rename: 29 passed**, with ``signoff/pending`` empty. From its
+report: setup at SS +9.448 ps (func), hold +6.646 / +10.237 / +6.185 ps at SS / TT / FF in both
+modes, no slew or capacitance miss (worst slew 313 ps at SS), clock slew 56.8 ps at TT, port
+skew 37.9 ps at SS, IR drop VDD 2.51% and VSS 2.44%, power 124.8 mW, routing 0 violations, 0
+shorts and 0 opens, DRC judged rules clean on the 73 windows drawn (41,082 markers in 17 rules
+that stock blocks also break are not judged), LVS 0 shorts and 0 opens, every fault recorded
+caught. The project's own checks on the same database pass (floorplan check: 49.0% over the L,
+SLVT 14.8% of 61,603 cells, 16 chains of 343 to 344 flops; scan shift of all 16 chains; the
+four-state run). The own clock report reads the port registers up to 65.4 ps from their mean at
+SS (59.9 at FF), over the 62.5 ps bar, where sign-off's port skew reads 37.9 ps; the README lists
+it.

@@ -15,157 +15,110 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL was frozen at bed6943 and changed once after freeze, at d24b94a: each unit now has its own
-copy of the reset register, sampled from `core_rst` at the same edge, because B6's worst setup
-path ran from the single reset register through 15 levels into the map entries (specification,
-section RTL change after freeze). The bench, equivalence, the gate-level runs and the four-state
-run pass on it. The outline stated at RTL freeze (a die box of 187.866 by 187.92 um,
-die_area_um2 35,304, with a 75.114 by 75.06 um northeast notch) is now a locked limit, and the
-flow builds it.
+**Run B10 with its timing ECO is the frozen run of record.** RTL d24b94a (the RTL frozen at
+bed6943, changed once after freeze: each unit has its own copy of the reset register, sampled from
+`core_rst` at the same edge; specification, section RTL change after freeze), flow and back end at
+95296c9. The outline stated at RTL freeze (187.866 by 187.92 um, a 75.114 by 75.06 um northeast
+notch) is a locked limit and the flow builds it.
 
-**Run B10 is routed clean and is the run of record; it is not signed off.** B10 (flow and back
-end at 58018aa, RTL d24b94a) was rebuilt from an empty build folder: `make route` took 3 h 14 min
-on 14 threads (synthesis to global route 24 min; the detailed router ended by itself after pass
-32 with no marker, 2 h 50 min; pass table in runs/backend_sixth_pass.rst). The timing ECO stage was
-stopped (below), B10's `5_3_eco.odb` was copied by hand from `5_route.odb`, and finishing and GDS
-took 2 min. `signoff run signoff/rename.toml -D backend=build/backend_b10 -j 8 --record` then took
-about 13 minutes and ended **SIGNOFF FAIL rename: 23 passed; failed: routing, drc, lvs, slack,
-electrical, faults**. Routing, DRC and LVS failed only on the pending rows of B7 that no longer
-had anything under them (the router's rules and shorts, the deck's judged markers and LVS's
-shorts are clean), and electrical likewise (no slew miss). The rows were removed afterwards.
-What fails in B10:
+**`signoff run signoff/rename.toml` ends in SIGNOFF PASS for `rename`** (29 checks passed in
+both modes at the SS, TT and FF corners; frozen, antenna, rebuilt, levels and record are not
+applicable), and the project's own checks pass on the same database (`make own-checks`: the
+floorplan check, the clock report at both corners, the scan shift of all 16 chains and the
+four-state run). `signoff/pending` is empty. The figures are in [runs/signoff.csv](runs/signoff.csv).
 
-- **Hold at FF, both modes: -16.9 ps at 14 of 13,150 endpoints** (TNS -105 ps), from the integer
-  free list's staging flops into the even ring macro's write data. Setup at SS passes (+19.3 ps).
-  The ECO stage (`flow/scripts/eco.tcl`) repaired it with 16 cells, but its router, on the routed
-  database, re-read every net's 810,069 guides and counted 3.5 million markers at 90% of its first
-  pass (38 GB after 15 minutes), so it was stopped. The same behaviour stopped run E1 below.
-- **Faults:** the two recorded floorplan faults need the flow's detailed placement
-  (`build/flow/3_place.odb`), which `make route` does not build; they errored before their fault
-  was applied. This run did not run `make place` first.
+How B10 was built, from an empty build folder on this machine (records in
+[runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)):
 
-The project's own checks on B10's final database pass (`make own-checks`): floorplan check (49.0%
-over the L, SLVT 14.8% of 61,603 cells, 16 chains of 343 to 344 flops), scan shift of all 16
-chains and the four-state run. The ECO for integer register 0 was run to its global step on B10
-(`make eco-layout-global`): 20 of 64,433 instances touched (0.03%), every macro kept; its detailed
-route, for the same router reason, was not started. `make signoff` as one command has not been
-timed. Run B7's account follows for its history; its figures in the table below are superseded
-where B10's are given in the status above.
+- `make route BACKEND_BUILD=build/backend_b10 NUM_CORES=14`: 3 h 14 min (synthesis to global
+  route 20 min, the detailed router 2 h 52 min, ending by itself after pass 32 with no marker,
+  29.7 GB at its peak). Two builds on two machines gave the same figures at every stage.
+- The timing ECO stage (`flow/scripts/eco.tcl`, 6 threads) read the routed database's own
+  extraction (setup +19.3 ps at SS, hold -16.9 ps at FF on 14 endpoints, no slew miss) and
+  repaired hold by swapping 38 cells to another threshold-voltage flavour of the same layout
+  (32 on the failing data paths, 6 clock-tree cells), which needs no routing: hold +6.2 ps at FF,
+  setup +9.4 ps at SS. Extraction, the ECO, finishing and GDS took about 14 minutes.
+- `signoff run signoff/rename.toml -j 8 --record`: 17 minutes, SIGNOFF PASS.
 
-**The design is routed but not signed off.** Run B7 (commit 52523cc for the flow and back end;
-[runs/backend_fourth_pass.rst](runs/backend_fourth_pass.rst)) went from that RTL through scan,
-the new clock tree, global routing, one pass of the detailed router, extraction and GDS, and then
-through the whole `signoff run signoff/rename.toml` (both modes; slow, typical and fast corners).
-With the present `signoff/pending` it ends **SIGNOFF OPEN rename (not signed off): 24 passed;
-open: routing, drc, lvs, slack, electrical** (48.7 minutes with `-j 6`, beside the ECO's router),
-and that run's figures are in [runs/signoff.csv](runs/signoff.csv). What is open, and why:
+`make signoff` as one command from a clean checkout has not been timed; its parts above add up to
+about 3 h 50 min on this machine, plus the ECO for integer register 0 below.
 
-- **Routing, DRC and LVS.** The detailed router needs many passes at this design's congestion, and
-  B7 was routed with one (`ROUTE_END_ITER=0`, 83 minutes on 6 threads). It left 37,521 markers
-  (B6: 53,613), which give 1,348 shorts in LVS (one joins VDD and VSS through two signal nets) and
-  2,560 judged deck markers. M2's markers are end-of-line keep-outs and shorts at the cells' pins.
-  On M6 almost all markers lie at the vias that join the macros' M5 straps to the M8 strap in every
-  rail gap, 8,946 such stacks over the macros; thinning them raises the drop at the macros over
-  the IR limit (fifth pass, below), so they stay. An uncapped route did not fit beside the capped
-  one in the machine's memory and was stopped at 70% of its first pass.
-- **Setup at SS:** -12.2 ps at 4 endpoints, from a rename log macro clocked 61 ps after the map
-  entries that capture its read data. **Slew at SS:** 17 pins up to 339.7 ps. The ECO stage's
-  repair mends both in its own timing (7 setup endpoints and 5 slew nets, 10 cells), but its
-  router pass over the uncleaned database runs
-  as long as a route and was stopped, so B7's final database is the routed one without it.
+### ECO for integer register 0 (run E2)
 
-Closed in B7 against B6: IR drop (VDD 2.52%, VSS 2.45%, limit 3%; a new grid with M8 in every
-rail gap and M9 every 2.5 um, and bumps centred on the die), clock slew at TT (worst 38.2 ps,
-limit 60 ps; a tree built by the stage itself, with a trunk and no delay chains), and hold at
-every corner (+0.5 ps at FF, 4,884 hold cells against 6,213). Passed on B7: lock, design, bench,
-coverage, mutants, gatesim (synthesized and final netlists), size, equiv, rtl, structure,
-crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
-exceptions, goals, faults; antenna is N/A (the kit has no antenna rules). The project's own
-checks pass on B7's final database (the floorplan check, the scan shift of all 16 chains on the
-final netlist and the four-state run), and the clock report ran at both corners.
-
-**Fifth pass (run B8, [runs/backend_fifth_pass.rst](runs/backend_fifth_pass.rst)).** B7's router
-markers were given to the cells under them: most logic cells draw about 0.1 marker per pin after
-the first pass, AO221x1, AO33x2 and OA33x2 two to three times that, so those three are barred
-(`DONT_USE_CELLS`). Thinning the macros' stacks to M8 (every fourth strap) cut M6's first-pass
-markers from 3,307 to 704, but sign-off's own IR scripts on B7's database put the drop at the
-macros at 4.07% (every second strap: 3.06%, both on VSS), over the 3% limit, so the macro grid is
-back to B7's and B8 cannot be signed off on IR. B8 was routed with no pass cap on 12 threads: its first
-pass took 55 minutes and left 33,844 markers, its second 93 minutes and left 10,097, its third
-75 minutes and left 8,971, and its fourth, the first to reroute only around markers, had reached
-60% in 23 minutes with 5,498 markers counted when this README was written. The route did not end within this session, so B8 has no final database,
-no sign-off run and no ECO stage; the figures of record stay B7's. Trials on a 40 by 40 um window
-of B7 (4,798 cells) showed the same per-pin marker rate everywhere and no large gain from removing
-the rails' stacks (6% fewer markers) or from two free sites beside each cell (same markers, 22%
-less router time), and the stock derating gave half as many markers again. A tree trial (T1)
-hangs the macros' leaf buffers from the trunk: the macros then come 7 ps after the registers
-instead of 24, with 273 fewer hold cells; it is in the flow for the next run. Run B9 (grid of
-B7, the barred cells and T1's tree, commit 6dd447c) was built to global route at the end of this
-pass, on 3 threads beside B8's route: +34.7 ps of setup at SS and +9.0 ps of hold at FF after the
-tree (4,809 hold cells), and +7.5 / +0.1 ps with no overflow and 1,034,422 um of wire at global
-route.
-
-**Sixth pass (runs B9 and B10, [runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)).** B9 was
-routed with no pass cap on 14 threads. Its first three passes took 45, 65 and 50 minutes and left
-9,830 markers; passes 3 to 6 took 34, 20, 21 and 14 minutes and left 2,356, 1,608, 1,349 and 1,170.
-From pass 3 on, most markers were of the rectangle-only rule that the technology puts on M2 to M7
-(1,059 of the 1,170), all on the 554 clock-tree nets that the tree stage had put on a rule of
-double width: the wide wires' joins to the vias' landings are not rectangles. On a 20 by 20 um
-window of B9, the same rule with the layers' own width and double spacing left 161 markers and
-none of that kind in the first pass, against 430 and 184. The tree stage now keeps only the double
-spacing (58018aa). B9's route was stopped in its pass 7 (1,092 markers) after 4 hours 20 minutes
-and left no database. Run B10 (B9 with that rule) reached global route with +7.0 ps of setup at SS
-and +1.4 ps of hold at FF, no overflow and 1,034,257 um of wire; the narrower trunk widened the
-worst clock skew at global route by about 30 ps. Its router's first pass took 35 minutes (B9: 45)
-and left 28,447 markers (B9: 34,886), none of the rectangle-only kind. On the window, the new rule routed
-to no marker in six passes, the router ending by itself. B10's route was in its second pass when
-this README was written and ends with the session; B10's full route is the next step.
-
-| Target | Specification | Measured | Run and commit |
-|---|---|---|---|
-| Throughput | 10 uops per cycle | 10.0 | sign-off bench on B7, RTL d24b94a |
-| Decode to dispatch | at most 7 cycles | 6 | same |
-| Flush to first renamed group | at most 9 cycles | 8 | same |
-| Setup at SS, routed | 0 or better | **-12.2 ps WNS, -19.8 ps TNS (miss, 4 endpoints)** | sign-off on B7, 52523cc |
-| Hold at SS / TT / FF, routed | 0 or better | +17.7 / +15.8 / +0.5 ps | sign-off on B7 |
-| Setup at SS, global route | 0 or better | +7.1 ps WNS, 0 TNS | B7 GR |
-| Port registers' clock arrival from their mean | within 62.5 ps (5% of the period) | 36.1 ps at SS (sign-off's port skew); 56.9 ps at SS and 40.3 at FF (`scripts/clock_report.tcl`, extracted) | B7 final |
-| Clock slew at TT | at most 60 ps | 38.2 ps | sign-off on B7 |
-| Slew at SS | at most 320 ps | **339.7 ps (miss, 17 pins)** | sign-off on B7 |
-| IR drop, bumps as sources | at most 3% per rail | VDD 2.52%, VSS 2.45% | sign-off on B7 |
-| DRC, routing, LVS | clean | **fail: 37,521 router markers, 2,560 judged deck markers, 1,348 shorts** | sign-off on B7 |
-| Power | (reported) | 125.0 mW at TT on the workload | sign-off on B7 |
-| Cells | about 50,000 | 53,916 synthesized; 61,651 placed and routed (9,446 SLVT, 4,884 hold cells) | sign-off on B7 |
-| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 (187.866 x 187.92 um) | sign-off on B7 |
-| Utilization over the L-shaped core | 46% at RTL freeze | 46.5% placed; 48.9% routed (own script) | B7 |
-| SLVT share | at most 32% of cells | 15.3% (own script) | B7 final |
-| Wire length | (reported) | 942,999 um | sign-off on B7 |
-
-`make signoff` (clean checkout to GDS, then every check) has not been timed in one run: the
-router's passes until clean do not fit in a working session at this congestion. B8's stages took:
-synthesis 7 min (4 threads), floorplan to global placement 20 min (8 threads), scan stitch,
-detailed placement, tree and global route 22 min (14 threads), and the router's first three passes
-55, 93 and 75 min (12 threads); B9's took 45, 65 and 50 min on 14 threads. For B7, extraction and GDS took 6 min and the
-sign-off run 50 min (`-j 6`, beside other runs). A route stopped after a pass and started again
-from its database repeats the router's costly first passes (window trial in B8's record), so a
-route cannot yet be split over two sessions.
-
-### ECO for integer register 0
-
-A uop whose destination is integer register 0 now takes no tag and writes no map entry
+A uop whose destination is integer register 0 takes no tag and writes no map entry
 (specification, section Integer register 0). The RTL, model, testbench and design-file changes
 are patches in eco/, applied by `make eco-src` to a copy, so the frozen design still builds as
 before. The ECO'd copy passes its bench (15 runs, among them `zero_dest`, review row 2's run),
-coverage and mutants in CI. The layout ECO (`flow/scripts/eco_zero_dest.tcl`) was tried as run E1
-on B7's final database, which is the best routed database but not a closed one
-([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)): it adds an OR5 and an OA21 in each lane,
-20 instances of 64,481 (0.03%, limit 2%), moves no cell or macro, and is expected to keep 36.6 ps
-of setup at SS at the change's endpoints. Its detailed route did not end: over B7's uncleaned
-database each router attempt took about an hour, and three attempts stopped on untouched pins
-without access (`DRT-1231`). So there is no ECO'd database, no ECO sign-off and no ECO views yet.
-The ECO needs a clean route first.
+coverage and mutants in CI. The layout ECO (`flow/scripts/eco_zero_dest.tcl`) on B10's final
+database adds an OR5 and an OA21 in each lane, 20 instances, moves no cell or macro, and expects
++24.7 ps of setup at SS at the change's endpoints after detailed routing. Its detailed route, which
+hands the router only the 357 nets without wires, was running when this was written; the ECO'd
+database, its sign-off and its views are not yet made ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)).
 
-What `make ci` checks and what it does not:
+## Targets
+
+Frozen: run B10 with its timing ECO (RTL d24b94a, flow 95296c9), `signoff run --record` and the
+own checks on its final database. The ECO'd column is the ECO for integer register 0 on that
+database (run E2, below).
+
+| Target | Specification | Frozen (B10) | ECO'd (E2) |
+|---|---|---|---|
+| Throughput | 10 uops per cycle | 10 (sign-off bench) | not yet made |
+| Decode to dispatch | at most 7 cycles | 6 | not yet made |
+| Flush to first renamed group | at most 9 cycles | 8 | not yet made |
+| Setup, SS / TT / FF | 0 or better | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | not yet made |
+| Hold, both modes, SS / TT / FF | 0 or better | +6.6 / +10.2 / +6.2 ps | not yet made |
+| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 313 ps at SS) | not yet made |
+| Clock slew at TT | at most 60 ps | 56.8 ps | not yet made |
+| Port registers' clock arrival from their mean | within 62.5 ps | sign-off 37.9 / 39.4 / 40.5 ps (SS / TT / FF); own clock report 65.4 ps at SS, 59.9 at FF (see below) | not yet made |
+| IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.44% | not yet made |
+| Routing, DRC, LVS | clean | router ended with 0 markers; sign-off routing, DRC (judged rules) and LVS pass | not yet made |
+| Power | (reported) | 124.8 mW at TT on the workload | not yet made |
+| Cells | about 50,000 | 53,921 synthesized; 61,603 placed (4,809 hold cells) | not yet made |
+| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | same outline |
+| Utilization over the L-shaped core | 46% at RTL freeze | 49.0% (own check) | not yet made |
+| SLVT share | at most 32% of cells | 14.8% (own check) | not yet made |
+| Wire length | (reported) | 909,970 um | not yet made |
+| Instances touched by the ECO | at most 2% | — | not yet made |
+
+## Open items and known weaknesses
+
+Sign-off leaves nothing open on the frozen database. What it and the project's own checks show
+as thin or unmeasured:
+
+- **Own clock report over the port-skew bar.** `scripts/clock_report.tcl` on the final database
+  puts the 1,320 port registers it finds up to 65.4 ps from their mean arrival at SS (latest
+  354.7 ps, mean 289.3 ps) and 59.9 ps at FF, against the requirement's 62.5 ps. Sign-off's port
+  skew, over the 1,349 port registers it finds, reads 37.9 ps at SS and passes. The two differ in
+  the registers counted and in the measure; the difference was not traced. Run B7's final database read 56.9 ps in the same report;
+  B10 before its timing ECO was not kept in a record of this report. B10's ECO made six
+  clock-tree cells faster or slower, which moves arrivals. This is listed as a miss of the own
+  report.
+- **Thin margins.** Hold is +6.2 ps at FF, from 38 threshold-voltage swaps; the flow's hold
+  repair at global route aims at 0 ps, and detailed routing took 18 ps from it (global route
+  +1.4 ps, routed -16.9 ps), so the next route should repair hold at global route with a margin;
+  B10's route was kept, since any change upstream routes again (3 hours). Setup is +9.4 ps at SS
+  (from a log macro's read data to the even integer ring macro's read address); the clock swaps
+  took it from +19.3 ps. Clock slew at TT is 56.8 ps against 60.
+- **Router time.** Four passes take the markers from 28,447 to 18 in 75 minutes; the next 28
+  passes, 1 h 40 min, most of them on one thread, circle over 1 to 29 M6 markers at one place
+  over log macro 0, where signal wires to the log macros' write data pins meet the via stacks
+  from the macros' M5 straps to M8. That spot is not fixed.
+- **What sign-off does not judge or cannot see** (its own notes): the DRC deck ran on 73 of the
+  die's 361 windows, and 41,082 markers in 17 rules that stock blocks also break are not judged;
+  ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and extracted no device; the
+  SRAM macros are black boxes with typical-only timing, so macro paths, macro power and the IR
+  drop near the macros are estimates; 5 of 20,066 RTL compare points rest on 20,000 random
+  cycles, not a proof; power has no glitch power.
+- The register port's `reg_wdata` is not read (writes only clear counters); it is listed under
+  [[allow]] in `signoff/rename.toml`.
+- Hold cells are 4,809, 7.8% of the placed cells; they are set by the registers' clock spread
+  (about 122 ps at SS in the own report), not by the macros.
+- The testbench does not run in Icarus 13, which crashes on its constructs, so the four-state run
+  has a bench of its own. The reset test depends on its seed (below).
+- `make signoff` from a clean checkout has not been run as one timed command.
+
+## What CI checks
 
 - `signoff run signoff/rename.toml --only lock,design,bench,coverage,mutants` passes, and so does
   the same run on the ECO'd copy (`make eco-check`, which applies the patches in eco/ to a copy in
@@ -205,33 +158,9 @@ What `make ci` checks and what it does not:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-A clean clone of 0138aa1 passed `.ci/run`, started with nothing but PATH set, in 41 minutes on 8
-threads beside B8's detailed route on 12 (6 passed, 0 failed); a clean clone of da11d9e passed in
-38 minutes beside B8's back-end stages. A clean clone of dc00367 passed `.ci/run` with nothing
-else running in 37 minutes on 8 threads (flow 35.0 minutes with the function checks and the ECO'd
-copy's checks beside it, early run 1.8 minutes, faults 0.4 minutes; 6 passed, 0 failed). A clean
-clone of 025811c passed in 37 minutes beside a detailed route on 8 other threads. A clean clone of 1134b9f passed in 33 minutes beside a route on 6 threads. An earlier
-clean clone of 52523cc failed only its faults group, which then ran beside the flow before the
-placed database existed. CI is over the 20-minute aim, because placement runs in its routability
-mode and through detailed placement, so that the keep-out check is made on a legal placement.
-
-Known weaknesses, beyond the misses in the table: the register port's `reg_wdata` is not read,
-because writes only clear counters; it is listed under [[allow]] in `signoff/rename.toml`, and the
-structure check passes with it. The macros hang about 21 ps later on the clock tree than the
-registers at SS, and the worst setup path is a log macro clocked 61 ps after the map entries that
-capture its data; the worst setup and hold paths share only two and four of ten clock levels.
-Tree trial T1 brings the macros to 7 ps after the registers, but no routed database has that
-tree yet. The trunk halves its sinks by count and, with the middle block of macros in the way,
-some clock paths cross the block several times (one ring macro's path turns through six trunk
-buffers between x = 72 and 146 um); a trunk laid out around the block is not built.
-The port registers' spread of 56.9 ps from their mean at SS (own clock report) leaves 5.6 ps to
-the 62.5 ps limit. Hold cells are 4,884, 8% of the placed cells (B9 at global route: 4,809); a trace of B8's
-hold cells found 141 of 5,062 before macro inputs and the rest before registers and their
-logic, so the registers' clock spread (about 115 ps at SS after the tree), not the macros' hold
-needs, sets their number. The ECO stage has not yet run to
-its end on a routed database. The testbench does not run in Icarus 13, which crashes on its
-constructs, so the four-state run has a bench of its own. The reset test depends on its seed, as
-described above.
+The last landing's CI run (`.ci/run` on a clean clone, 8 threads) passed in 836 s. Earlier
+clean clones took 33 to 41 minutes, most of it placement in its routability mode and through
+detailed placement, so that the keep-out check is made on a legal placement.
 
 ## Use
 
