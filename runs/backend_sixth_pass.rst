@@ -224,7 +224,8 @@ ECO route (that stage had extracted the database it then routed): the router of 
 integer register 0, on a database derived from the patch-less one, counted 1,600,139 markers at
 30% of its first pass, and on the database with its patches 2,171 at the same point (run E2's
 record).
-The swaps repeated exactly on the rerun, and finishing and GDS took 14 minutes with extraction.
+The swaps repeated exactly on the rerun; extraction, the ECO, finishing and GDS took about 6
+minutes on 6 threads.
 
 Sign-off of B10
 ===============

@@ -32,16 +32,16 @@ How B10 was built, from an empty build folder on this machine (records in
 
 - `make route BACKEND_BUILD=build/backend_b10 NUM_CORES=14`: 3 h 14 min (synthesis to global
   route 20 min, the detailed router 2 h 52 min, ending by itself after pass 32 with no marker,
-  29.7 GB at its peak). Two builds on two machines gave the same figures at every stage.
+  29.7 GB at its peak). Two builds on two machines gave the same figures up to the router's last pass.
 - The timing ECO stage (`flow/scripts/eco.tcl`, 6 threads) read the routed database's own
   extraction (setup +19.3 ps at SS, hold -16.9 ps at FF on 14 endpoints, no slew miss) and
   repaired hold by swapping 38 cells to another threshold-voltage flavour of the same layout
   (32 on the failing data paths, 6 clock-tree cells), which needs no routing: hold +6.2 ps at FF,
-  setup +9.4 ps at SS. Extraction, the ECO, finishing and GDS took about 14 minutes.
+  setup +9.4 ps at SS. Extraction, the ECO, finishing and GDS took about 6 minutes on 6 threads.
 - `signoff run signoff/rename.toml -j 8 --record`: 17 minutes, SIGNOFF PASS.
 
 `make signoff` as one command from a clean checkout has not been timed; its parts above add up to
-about 3 h 50 min on this machine, plus the ECO for integer register 0 below.
+about 3 h 40 min on this machine, plus the ECO for integer register 0 below.
 
 ### ECO for integer register 0 (run E2)
 
