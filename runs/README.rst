@@ -60,6 +60,8 @@ B10 GR   d24b94a      global route  +7.0 / 0              +1.4 fast      0      
 B10 DR   d24b94a      detail route  +19.3 / 0             -16.9 fast     0             0        not read  61,603        not read  backend_sixth_pass
 B10 ECO  d24b94a      timing ECO    +9.4 / 0              +6.2 fast      0             0        not read  61,603        49.0%     backend_sixth_pass
 B10 SO   d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     backend_sixth_pass
+E2 GR    d24b94a+ECO  ECO global    +24.7 expected        +100.4 fast    0             not run  not read  61,623        not read  eco_zero_dest
+E2 DR    d24b94a+ECO  ECO route     not run               not run        0             5,996    not read  61,623        not read  eco_zero_dest
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -86,4 +88,7 @@ to 6 that ended before it was stopped). B10 is B9 with the trunk's rule at doubl
 layers' own width (commit 58018aa). B10 DR is the route to its end (the router stopped by itself with no marker after pass 32),
 timed by the ECO stage's own extraction. B10 ECO is the timing ECO stage (38 threshold-voltage
 swaps, no routing, commit 95296c9), timed by the finishing stage; B10 SO is the whole sign-off run
-on it (SIGNOFF PASS), whose area column is sign-off's cell area.
+on it (SIGNOFF PASS), whose area column is sign-off's cell area. E2 is the ECO for integer
+register 0 on B10's final database; as for E1, its GR row gives the slack expected at the
+change's 43 endpoints, and E2 DR's DRC column gives the router's markers after its first pass,
+the last that ended before this record.

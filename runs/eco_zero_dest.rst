@@ -72,3 +72,52 @@ The gate-level bench on the ECO'd netlist, equivalence, the [frozen] check, the 
 the touched-instance count (an added buffer set and a moved macro, under ``[[fault]]`` in
 ``signoff/rename_eco.toml``) and the views were not run, because E1 has no final database. The
 count script's passing figures above come from the global step's database.
+
+Run E2: the ECO on B10
+======================
+
+E2 is the same script on B10's final database after its timing ECO, which sign-off passes
+(runs/backend_sixth_pass.rst). ``make eco-layout-global ZERO_DEST_IN=build/backend_b10
+NUM_CORES=4`` took about 10 minutes::
+
+  zero_dest: destination valid reaches 43 register inputs through 206 cells, all in R0 and the prefix counts
+  zero_dest: 20 new, moved or resized cells, 130 cells beside them, 357 nets to route again
+  zero_dest: every one of the 357 touched nets has a global route
+  zero_dest: slow setup expected after detailed routing 24.7 ps
+  zero_dest: fast hold expected after detailed routing 100.4 ps
+  zero_dest: the change breaks no timing, slew or capacitance, nothing to repair
+
+Timing at the change's 43 endpoints, extracted before the edit and expected after it::
+
+                           before (extracted)   after the edit (expected)
+  slow setup                   168.4 ps              24.7 ps
+  slow hold                    162.0 ps             175.8 ps
+  fast setup                   529.5 ps             440.1 ps
+  fast hold                     88.5 ps             100.4 ps
+
+``make eco-count`` on the global step's database against B10's final database::
+
+  count_touched: 64433 instances in the frozen database, fillers aside
+  count_touched: 20 added, 0 removed, 0 resized, 0 moved
+  PASS touched 20 of 64433 instances (0.03%), limit 2.0%
+  PASS macros every macro keeps its master, place and orientation
+
+Detailed route
+--------------
+
+The router now gets only the nets without wires (``flow/scripts/eco_route.tcl``): every net that
+keeps its wires loses its global route guides first, and they are kept aside in case a net must
+be routed again. A trial on B10's routed database (30 nets of two to four pins unrouted by hand,
+8 threads) gave track assignment for those nets alone and ended its first pass in 27 minutes with
+1,369 markers, 755 of them M1 spacing and 542 M2 spacing, the routed database having its filler
+cells in it; the trial was stopped there. E2's detailed step (``make eco-layout``, 6 threads) read
+9,565 guides of the 357 touched nets, kept the wires of 63,238 others and ended its first pass in
+37 minutes with 5,996 markers: shorts 2,000 (M3 508, M5 516, M4 333), eolKeepOut 1,276, metal
+spacing 1,655 (M1 753, M2 590), cut spacing 562, with the wire length from 909,970 to 912,273 um.
+An earlier E2 detailed step on a database derived from the timing ECO's first output, which had
+lost the router's patches to the extractor, counted 1,600,139 markers at 30% of the first pass,
+against 2,171 at the same point here; it was stopped. The M1 spacing markers, about 750 in both
+the trial and E2, were not located. The route was in its second pass when this session's work had
+to land, so E2 has no routed database yet: its finishing, GDS, views, sign-off
+(``signoff/rename_eco.toml``) and own checks were not run. The ECO'd RTL was synthesized for
+equivalence (``make eco-synth``).

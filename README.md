@@ -51,9 +51,14 @@ are patches in eco/, applied by `make eco-src` to a copy, so the frozen design s
 before. The ECO'd copy passes its bench (15 runs, among them `zero_dest`, review row 2's run),
 coverage and mutants in CI. The layout ECO (`flow/scripts/eco_zero_dest.tcl`) on B10's final
 database adds an OR5 and an OA21 in each lane, 20 instances, moves no cell or macro, and expects
-+24.7 ps of setup at SS at the change's endpoints after detailed routing. Its detailed route, which
-hands the router only the 357 nets without wires, was running when this was written; the ECO'd
-database, its sign-off and its views are not yet made ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)).
++24.7 ps of setup at SS at the change's endpoints after detailed routing. The instance count
+script passes on the global step's database: 20 of 64,433 instances (0.03%, limit 2%), every
+macro kept. Its detailed route hands the router only the 357 touched nets (the others keep their
+wires and lose their guides); its first pass took 37 minutes on 6 threads and left 5,996 markers,
+and the route was in its second pass when this was written. **So there is no ECO'd database
+yet:** its finishing, GDS, views, `signoff run signoff/rename_eco.toml` and own checks have not
+been run, and the ECO'd column below is empty
+([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst), run E2).
 
 ## Targets
 
@@ -79,7 +84,7 @@ database (run E2, below).
 | Utilization over the L-shaped core | 46% at RTL freeze | 49.0% (own check) | not yet made |
 | SLVT share | at most 32% of cells | 14.8% (own check) | not yet made |
 | Wire length | (reported) | 909,970 um | not yet made |
-| Instances touched by the ECO | at most 2% | — | not yet made |
+| Instances touched by the ECO | at most 2% | — | 20 of 64,433 (0.03%), global step |
 
 ## Open items and known weaknesses
 
