@@ -116,8 +116,12 @@ cells in it; the trial was stopped there. E2's detailed step (``make eco-layout`
 spacing 1,655 (M1 753, M2 590), cut spacing 562, with the wire length from 909,970 to 912,273 um.
 An earlier E2 detailed step on a database derived from the timing ECO's first output, which had
 lost the router's patches to the extractor, counted 1,600,139 markers at 30% of the first pass,
-against 2,171 at the same point here; it was stopped. The M1 spacing markers, about 750 in both
-the trial and E2, were not located. The route was in its second pass when this session's work had
+against 2,171 at the same point here; it was stopped. E2's second pass (pass 1) took 39 minutes and left 1,554
+markers, 749 of them M1 spacing and 537 M2 spacing: the shorts and end-of-line markers of the
+rerouted nets fell from about 3,300 to under 200, while the M1 and M2 spacing markers stayed.
+The M1 spacing markers, about 750 in the trial, in E2's first pass and in its second, were not
+located; M1 is not a routing layer here, so they may lie in the cells' own shapes, and a route
+that keeps them will not end by itself. The route was in its third pass when this session's work had
 to land, so E2 has no routed database yet: its finishing, GDS, views, sign-off
 (``signoff/rename_eco.toml``) and own checks were not run. The ECO'd RTL was synthesized for
 equivalence (``make eco-synth``).

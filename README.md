@@ -55,7 +55,9 @@ database adds an OR5 and an OA21 in each lane, 20 instances, moves no cell or ma
 script passes on the global step's database: 20 of 64,433 instances (0.03%, limit 2%), every
 macro kept. Its detailed route hands the router only the 357 touched nets (the others keep their
 wires and lose their guides); its first pass took 37 minutes on 6 threads and left 5,996 markers,
-and the route was in its second pass when this was written. **So there is no ECO'd database
+its second 39 minutes and 1,554 (749 of them M1 spacing and 537 M2 spacing, which did not fall
+between the passes and were not located), and the route was in its third pass when this was
+written. **So there is no ECO'd database
 yet:** its finishing, GDS, views, `signoff run signoff/rename_eco.toml` and own checks have not
 been run, and the ECO'd column below is empty
 ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst), run E2).
@@ -163,7 +165,10 @@ as thin or unmeasured:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-The last landing's CI run (`.ci/run` on a clean clone, 8 threads) passed in 836 s. Earlier
+The last landing's CI run (`.ci/run` on a clean clone, 8 threads) passed in 836 s. A clean clone
+of 8b4a303 passed `.ci/run` with an empty HOME in 28 minutes beside E2's router on 6 threads (6
+passed; flow 17.7 min, with the function checks and the ECO'd copy's beside it, early run 46 s,
+faults 13 s). Earlier
 clean clones took 33 to 41 minutes, most of it placement in its routability mode and through
 detailed placement, so that the keep-out check is made on a legal placement.
 
