@@ -166,7 +166,7 @@ as thin or unmeasured:
   unknown after reset.
 
 The last landing's CI run (`.ci/run` on a clean clone, 8 threads) passed in 836 s. A clean clone
-of 8b4a303 passed `.ci/run` with an empty HOME in 28 minutes beside E2's router on 6 threads (6
+of 8b4a303 passed `.ci/run` with an empty HOME in 22 minutes beside E2's router on 6 threads (6
 passed; flow 17.7 min, with the function checks and the ECO'd copy's beside it, early run 46 s,
 faults 13 s). Earlier
 clean clones took 33 to 41 minutes, most of it placement in its routability mode and through
