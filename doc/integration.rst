@@ -160,7 +160,9 @@ View               Contents
 =================  ==========================================================
 GDS                the layout
 LEF                the abstract, with the L outline, pins and obstructions
-Liberty            a timing model for the slow and the fast corner
+Liberty            a timing model for the slow, the typical and the fast
+                   corner (the typical one reads the same extraction as
+                   the slow one, since the kit has one rule set)
 Netlist            the scan-inserted gate-level Verilog
 SPEF               the extracted parasitics, one file for each corner
 SDC                the ``func`` constraints as each corner's session read

@@ -60,15 +60,18 @@ ZERO_DEST_SCRIPT = $(CURDIR)/$(ZERO_DEST_OUT)/scripts/eco_zero_dest.tcl
 eco-layout-global: $(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb
 eco-layout: $(ZERO_DEST_OUT)/7_zero_dest.odb
 
-# Run a copy of the script taken at the start, so that it can be edited during a long route
+# Run copies of the scripts taken at the start of each step, so that they can be edited during a
+# long route. The global step does not use the router's script, so only the detailed step
+# depends on it.
 $(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb: $(ZERO_DEST_IN)/6_final.odb $(ZERO_DEST_IN)/6_final_slow.spef \
-		$(ZERO_DEST_IN)/6_final_fast.spef flow/scripts/eco_zero_dest.tcl flow/scripts/eco_route.tcl
+		$(ZERO_DEST_IN)/6_final_fast.spef flow/scripts/eco_zero_dest.tcl
 	mkdir -p $(ZERO_DEST_OUT)/scripts
-	cp flow/scripts/eco_zero_dest.tcl flow/scripts/eco_route.tcl $(ZERO_DEST_OUT)/scripts/
+	cp flow/scripts/eco_zero_dest.tcl $(ZERO_DEST_OUT)/scripts/
 	$(ZERO_DEST_ORFS) run RUN_SCRIPT=$(ZERO_DEST_SCRIPT) RUN_LOG_NAME_STEM=7_1_zero_dest_grt \
 		ZERO_DEST_STEP=global ZERO_DEST_DB=$(abspath $(ZERO_DEST_IN))/6_final.odb
 
-$(ZERO_DEST_OUT)/7_zero_dest.odb: $(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb
+$(ZERO_DEST_OUT)/7_zero_dest.odb: $(ZERO_DEST_OUT)/7_1_zero_dest_grt.odb flow/scripts/eco_route.tcl
+	cp flow/scripts/eco_route.tcl $(ZERO_DEST_OUT)/scripts/
 	$(ZERO_DEST_ORFS) run RUN_SCRIPT=$(ZERO_DEST_SCRIPT) RUN_LOG_NAME_STEM=7_zero_dest \
 		ZERO_DEST_STEP=detailed ECO_ROUTE_TCL=$(CURDIR)/$(ZERO_DEST_OUT)/scripts/eco_route.tcl \
 		ROUTE_END_ITER=$(ROUTE_END_ITER)

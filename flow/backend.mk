@@ -125,7 +125,8 @@ VIEWS_ORFS = $(ORFS) \
 	REPORTS_DIR=$(CURDIR)/$(VIEWS_BUILD)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(VIEWS_BUILD)/objects
 .PHONY: views
-views: $(VIEWS_BUILD)/rename.lef $(VIEWS_BUILD)/rename_slow.lib $(VIEWS_BUILD)/rename_fast.lib \
+views: $(VIEWS_BUILD)/rename.lef $(VIEWS_BUILD)/rename_slow.lib $(VIEWS_BUILD)/rename_typ.lib \
+	$(VIEWS_BUILD)/rename_fast.lib \
 	$(VIEWS_BUILD)/rename_shift.sdc $(VIEWS_BUILD)/rename.gds $(VIEWS_BUILD)/rename_slow.spef \
 	$(VIEWS_BUILD)/rename_fast.spef
 
@@ -137,6 +138,13 @@ $(VIEWS_BUILD)/rename_%.lib: $(VIEWS_FROM)/6_final.odb
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		VIEWS_STEP=timing VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) \
 		VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) VIEWS_SPEF=$(CURDIR)/$(VIEWS_FROM)/6_final_$*.spef
+
+# The platform has one extraction rule set, so the typical corner reads the same parasitics as
+# the slow one (the finish stage writes them once for each of its two corners).
+$(VIEWS_BUILD)/rename_typ.lib: $(VIEWS_FROM)/6_final.odb
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_typ \
+		VIEWS_STEP=timing VIEWS_MODE=func VIEWS_CORNER=typ VIEWS_DB=$(VIEWS_DB) \
+		VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD) VIEWS_SPEF=$(CURDIR)/$(VIEWS_FROM)/6_final_slow.spef
 
 $(VIEWS_BUILD)/rename_shift.sdc: $(VIEWS_FROM)/6_final.odb
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_shift \

@@ -8,14 +8,30 @@
 # wires: every net that keeps its wires loses its guides first, and its guides are kept aside.
 # Should the router find a pin without an access point (DRT-1231), that pin's net loses its wires,
 # gets its guides back and the router runs again, up to five times; any other error stops the
-# stage. The marker count of the router's report is returned; a missing report is an error.
+# stage. The marker count of the router's report is returned; a missing report is an error. A
+# marker report is written after every pass, so that the markers can be read while the router runs.
+#
+# The clock tree's trunk nets carry a non-default rule of double spacing (flow/scripts/cts.tcl).
+# The router holds a net that keeps its wires to that rule too, at the clock buffers' and gates'
+# pins on M1 and M2, where the routing stage's own router accepted the wires; those markers (about
+# 750 on M1 and 550 on M2 in the ECO for integer register 0) cannot be removed, since their nets are
+# not routed again, and the router does not end. The rule is therefore taken off every net that
+# keeps its wires for the ECO's router, and put back on afterwards. A net that is routed again gets
+# its rule back before the router runs on it.
 
 proc eco_guides_aside {block} {
+  global eco_ndr_aside
+  set eco_ndr_aside {}
   set aside {}
   set cleared 0
   set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set eco_ndr_aside [$net getName] [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
     set guides [$net getGuides]
     if {[llength $guides] == 0} continue
     if {[$net getWire] eq "NULL"} {
@@ -32,8 +48,21 @@ proc eco_guides_aside {block} {
     $net clearGuides
     incr cleared
   }
-  puts "eco_route: $kept nets without wires keep their guides; $cleared routed nets lose theirs"
+  puts "eco_route: $kept nets without wires keep their guides; $cleared routed nets lose theirs;\
+    [dict size $eco_ndr_aside] routed nets lose their non-default rule"
   return $aside
+}
+
+# Put each non-default rule taken off back on its net
+proc eco_rules_back {{name ""}} {
+  global eco_ndr_aside
+  set names [expr {$name eq "" ? [dict keys $eco_ndr_aside] : [list $name]}]
+  foreach name $names {
+    if {![dict exists $eco_ndr_aside $name]} continue
+    lassign [dict get $eco_ndr_aside $name] net rule
+    $net setNonDefaultRule $rule
+    dict unset eco_ndr_aside $name
+  }
 }
 
 proc eco_guides_back {net aside} {
@@ -46,6 +75,7 @@ proc eco_guides_back {net aside} {
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
     $guide setIsJumper $jumper
   }
+  eco_rules_back $name
 }
 
 proc eco_detailed_route {prefix report drt_args} {
@@ -53,11 +83,12 @@ proc eco_detailed_route {prefix report drt_args} {
   set aside [eco_guides_aside $block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$drt_args} result]
+    set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 {*}$drt_args} result]
     set messages [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
     if {$attempt >= 5 || [llength $pins] == 0} {
+      eco_rules_back
       error "$prefix: detailed_route failed: $result"
     }
     # The database keeps the escapes of bus brackets in its names, as the message prints them, so
@@ -80,6 +111,7 @@ proc eco_detailed_route {prefix report drt_args} {
       }
     }
   }
+  eco_rules_back
   if {![file exists $report]} {
     error "$prefix: the router's marker report $report is missing"
   }

@@ -9,7 +9,7 @@ file mkdir $out
 if {$::env(VIEWS_STEP) eq "timing"} {
   # Time one corner in this session, since a second corner loaded would lend it its delays
   set corner $::env(VIEWS_CORNER)
-  set libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+  set libs [dict get {slow WC_NLDM_LIB_FILES typ TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
   foreach lib [concat $::env($libs) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
   }
