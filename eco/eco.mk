@@ -119,7 +119,7 @@ eco-own-checks: $(ZERO_DEST_OUT)/6_final.odb
 ECO_SIGNOFF_OUT ?= build/signoff/rename_eco
 eco-signoff: $(ZERO_DEST_OUT)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
 	signoff run signoff/rename_eco.toml -D frozen=$(ZERO_DEST_IN) -D eco=$(ZERO_DEST_OUT) -D synth=$(ECO_SYNTH) \
-		-j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
+		-j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-own-checks
 
 # Synthesis of the ECO'd RTL, for sign-off's equivalence check against the ECO'd layout

@@ -163,13 +163,22 @@ $(VIEWS_BUILD)/rename.gds: $(VIEWS_FROM)/6_final.gds
 # The whole sign-off run on the final database, then the project's own checks of what sign-off
 # does not measure: the floorplan targets and chains, the clock arrivals, the scan shift and the
 # four-state reset. The ECO is then made on the final database and signed off the same way.
+# SIGNOFF_FLAGS is handed to both sign-off runs: --release applies the release bars, --record
+# writes runs/signoff.csv (the two cannot be given together). `make release` is the release run:
+# the same with --release, then the hand-off views of both levels.
 SIGNOFF_OUT ?= build/signoff/rename
-.PHONY: signoff own-checks
+SIGNOFF_FLAGS ?=
+.PHONY: signoff own-checks release
 signoff: gds
 	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(NUM_CORES) \
-		--out $(SIGNOFF_OUT)
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory eco-signoff ZERO_DEST_IN=$(BACKEND_BUILD)
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-views ZERO_DEST_IN=$(BACKEND_BUILD)
 
 own-checks: $(BACKEND_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb
