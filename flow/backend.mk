@@ -166,14 +166,17 @@ $(VIEWS_BUILD)/rename.gds: $(VIEWS_FROM)/6_final.gds
 # SIGNOFF_FLAGS is handed to both sign-off runs: --release applies the release bars, --record
 # writes runs/signoff.csv (the two cannot be given together). `make release` is the release run:
 # the same with --release, then the hand-off views of both levels.
+# `make signoff-frozen` stops after the frozen level.
 SIGNOFF_OUT ?= build/signoff/rename
 SIGNOFF_FLAGS ?=
-.PHONY: signoff own-checks release
-signoff: gds
+.PHONY: signoff signoff-frozen own-checks release
+signoff: signoff-frozen
+	$(MAKE) --no-print-directory eco-signoff ZERO_DEST_IN=$(BACKEND_BUILD)
+
+signoff-frozen: gds
 	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-signoff ZERO_DEST_IN=$(BACKEND_BUILD)
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
