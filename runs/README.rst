@@ -61,7 +61,8 @@ B10 DR   d24b94a      detail route  +19.3 / 0             -16.9 fast     0      
 B10 ECO  d24b94a      timing ECO    +9.4 / 0              +6.2 fast      0             0        not read  61,603        49.0%     backend_sixth_pass
 B10 SO   d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     backend_sixth_pass
 E2 GR    d24b94a+ECO  ECO global    +24.7 expected        +100.4 fast    0             not run  not read  61,623        not read  eco_zero_dest
-E2 DR    d24b94a+ECO  ECO route     not run               not run        0             5,996    not read  61,623        not read  eco_zero_dest
+E2 DR    d24b94a+ECO  ECO route     +13.5 / 0             +2.8 fast      0             0        not read  61,623        not read  eco_zero_dest
+E2 SO    d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     eco_zero_dest
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -90,5 +91,7 @@ timed by the ECO stage's own extraction. B10 ECO is the timing ECO stage (38 thr
 swaps, no routing, commit 95296c9), timed by the finishing stage; B10 SO is the whole sign-off run
 on it (SIGNOFF PASS), whose area column is sign-off's cell area. E2 is the ECO for integer
 register 0 on B10's final database; as for E1, its GR row gives the slack expected at the
-change's 43 endpoints, and E2 DR's DRC column gives the router's markers after its first pass,
-the last that ended before this record.
+change's 43 endpoints. E2 DR is the ECO's detailed route to its end (commit c813849, the
+router stopped by itself with no marker after its pass 4), timed by the finishing stage's own
+extraction; E2 SO is ``signoff run signoff/rename_eco.toml`` on it (SIGNOFF PASS), whose area
+column is sign-off's cell area.

@@ -119,9 +119,95 @@ lost the router's patches to the extractor, counted 1,600,139 markers at 30% of 
 against 2,171 at the same point here; it was stopped. E2's second pass (pass 1) took 39 minutes and left 1,554
 markers, 749 of them M1 spacing and 537 M2 spacing: the shorts and end-of-line markers of the
 rerouted nets fell from about 3,300 to under 200, while the M1 and M2 spacing markers stayed.
-The M1 spacing markers, about 750 in the trial, in E2's first pass and in its second, were not
-located; M1 is not a routing layer here, so they may lie in the cells' own shapes, and a route
-that keeps them will not end by itself. The route was in its third pass when this session's work had
-to land, so E2 has no routed database yet: its finishing, GDS, views, sign-off
-(``signoff/rename_eco.toml``) and own checks were not run. The ECO'd RTL was synthesized for
-equivalence (``make eco-synth``).
+That route was stopped with the session that ran it.
+
+Cause of the markers that stayed
+--------------------------------
+
+``drt::check_drc`` reads the whole database in under 3 minutes (8 threads, 48 GB at its peak on
+this 47 GB machine, so it runs alone). On B10's signed-off final database it lists 1,125 markers
+(EOL keep-out 307 on M2, metal spacing 81 on M2, 7 on M1), and on E2's global step's database
+1,093; neither shows the 750 M1 markers, so they are not in the routed wires as the database
+holds them. A run of the ECO's router alone on E2's global step's database, stopped after pass 0
+(8 threads, 27 minutes), gave the same 5,996 markers as E2's detailed step, and its report puts
+749 of the 753 M1 markers and 553 of the 1,194 M2 markers on clock nets: the trunk nets from the
+root to the clock gates and their leaf buffers, at the buffers' and gates' pins, against the
+cells' own M1 shapes and the VSS rail. These nets carry the tree stage's non-default rule of double
+spacing (``flow/scripts/cts.tcl``). The ECO's router holds a net that keeps its wires to that rule,
+and none of these nets is routed again, so the markers cannot fall; the routing stage's router
+had accepted the same wires. Sign-off's routing check holds such nets to the LEF's spacing, not
+the rule's, and passed on them.
+
+Fix (commit c813849): ``flow/scripts/eco_route.tcl`` takes the non-default rule off every net that
+keeps its wires before the router runs and puts it back afterwards (551 nets in E2); a net that
+is routed again gets its rule back first. Its wires are unchanged, so the rule is kept in the
+database for any later ECO.
+
+E2's detailed route
+-------------------
+
+``make eco-layout ZERO_DEST_IN=build/backend_b10 NUM_CORES=12`` from the global step's database
+(the router's log, ``7_zero_dest.log``)::
+
+  pass   markers   wall time
+  0        4,595   6 min 33 s   (5,996 before the fix, in 27 to 37 min)
+  1          248   5 min 56 s
+  2          104   38 s
+  3            3   20 s
+  4            0   9 s
+
+The router ended by itself with no marker after pass 4: 13 min 38 s in all, 29.6 GB at its peak,
+wire length 909,970 to 911,950 um. The pass time fell with the markers: the persistent ones had
+kept every window of the die busy. The finishing stage and GDS (``make eco-finish eco-gds``) took
+about 5 minutes.
+
+Sign-off of the ECO'd database
+==============================
+
+``signoff run signoff/rename_eco.toml -D frozen=build/backend_b10 -D eco=build/eco/backend
+-D synth=build/eco/synth -j 7 --record`` (about 15 minutes, beside the frozen database's release
+run): SIGNOFF PASS rename_eco, 30 passed; not applicable antenna, rebuilt, levels, and record (the
+figures were written to ``runs/signoff.csv``). Then the same with ``--release`` (record compared).
+Equivalence proves the ECO'd layout's netlist against the ECO'd RTL's synthesis (825 outputs,
+5,502 registers, 2,696 macro inputs); [frozen] finds no change in the outline, the pins or the pin
+order against B10's final database; the bench on the ECO'd netlist runs ``zero_dest`` among its 12
+runs, each from four initial states; ten uops per cycle, decode-to-dispatch 6 cycles and flush 8.
+
+Frozen (B10 SO) against ECO'd (E2 SO), sign-off's figures::
+
+                                    frozen       ECO'd
+  setup SS / TT / FF (ps)           +9.4 / +294.5 / +370.0     +13.5 / +294.5 / +372.3
+  hold SS / TT / FF (ps)            +6.6 / +10.2 / +6.2        +7.8 / +9.7 / +2.8
+  port skew SS / TT / FF (ps)       37.9 / 39.4 / 40.5         41.2 / 42.3 / 43.2
+  clock slew at TT (ps)             56.8                       56.8
+  IR drop VDD / VSS                 2.51% / 2.44%              2.51% / 2.44%
+  worst slew at SS (ps)             313                        314
+  power at TT (mW)                  124.78                     124.82
+  cell area (um2)                   8,081.7                    8,083.9
+  wire length (um)                  909,970                    911,950
+  DRC deck, stock-rule markers      41,082                     41,218 (not judged)
+
+The setup and hold changes at the worst paths come from one clock trunk net. Its wires are the
+same as B10's (71 wire elements, rule restored), but a rerouted neighbour's net (``net11928``)
+now runs beside ``clknet_trunk_4_92`` and adds about 3.8 fF of coupling: the net's extracted
+capacitance rises from 17.0 to 19.4 fF, and the clock to the even integer ring macro arrives
+3.6 ps later at FF (finishing stage's reports ``6_final_hold_fast.rpt`` of both databases). That
+macro is the capture of both the worst setup path (+9.4 to +13.5 ps) and the worst hold path
+(+6.2 to +2.8 ps, staging register to its write data). Hold stays positive, so the ECO's script
+repairs nothing; the margin is thinner than the frozen database's.
+
+Own checks on the ECO'd database
+--------------------------------
+
+``make eco-own-checks ZERO_DEST_IN=build/backend_b10``: the floorplan check passes (utilization
+49.0%, SLVT 14.8% of 61,623 cells, 16 chains of 343 and 344 flops, every pin on its edge and in
+order), the scan shift passes all 16 chains on the ECO'd netlist, and ``make eco-count`` passes on
+the final database (20 added, 0 removed, resized or moved, of 64,433: 0.03%; every macro kept).
+The clock report is given in the README with the frozen database's.
+
+Hand-off views
+--------------
+
+``make eco-views ZERO_DEST_IN=build/backend_b10`` wrote the ECO's views into ``build/eco/views``:
+GDS, LEF abstract, netlist, pin order, SPEF, the shift SDC, and for the slow, typical and fast
+corners a Liberty model and SDC, each corner in a session of its own. They are not committed.

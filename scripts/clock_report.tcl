@@ -99,12 +99,12 @@ set port_pins [lmap name [dict keys $port_flops] { get_pins -of_objects [get_cel
 proc arrivals {pins side} {
   lmap pin $pins { expr {[get_property $pin arrival_${side}_rise] * 1.0} }
 }
-proc summary {title pins} {
+proc summary {title pins {sides {max min}}} {
   if {[llength $pins] == 0} {
     return [format "%-16s %6d %8s %8s %8s %8s %8s" $title 0 - - - - -]
   }
-  set late [arrivals $pins max]
-  set early [arrivals $pins min]
+  set late [arrivals $pins [lindex $sides 0]]
+  set early [arrivals $pins [lindex $sides end]]
   set minimum [tcl::mathfunc::min {*}$early]
   set maximum [tcl::mathfunc::max {*}$late]
   set mean [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $pins])}]
@@ -113,11 +113,48 @@ proc summary {title pins} {
     [expr {$maximum - $minimum}] $spread]
 }
 
-# Print the table
-# Times are in ps. Skew is the latest late arrival less the earliest early one, and the last
-# column is the largest distance of any arrival from the group's mean.
-puts [format "%-16s %6s %8s %8s %8s %8s %8s" "clock pins" count earliest mean latest skew "from mean"]
-puts [summary registers $register_pins]
-puts [summary macros $macro_pins]
-puts [summary "registers+macros" [concat $register_pins $macro_pins]]
-puts [summary "port registers" $port_pins]
+# Print the tables
+# Times are in ps. Skew is the latest arrival less the earliest one, and the last column is the
+# largest distance of any arrival from the group's mean.
+# The first table is timed as the SDC times paths: its on-chip variation derates make late
+# arrivals 5% slower and early ones 5% faster (10% on the macros), and early arrivals are faster
+# than late ones even without derates, since the early analysis carries the smaller slews from the
+# clock port on. These are the arrivals that setup (late) and hold (early) see, and the mean is
+# that of both.
+# The second table takes the derates off and gives each pin one arrival, its late one: the tree's
+# own insertion delay and spread. Each late arrival with the derates is checked to be 3 to 7% above
+# the one without them (the derate is 5%, and the clock port's own delay is not derated), so that a
+# derate left on stops the report.
+# The port registers here are those that reach a port through buffers and inverters only. The
+# specification's bar on their spread (5% of the period from the mean) is judged by sign-off's
+# clock check, over the registers that it finds on port paths, and not by this report.
+proc print_table {title sides} {
+  global register_pins macro_pins port_pins
+  puts "clock_report: $title"
+  puts [format "%-16s %6s %8s %8s %8s %8s %8s" "clock pins" count earliest mean latest skew "from mean"]
+  puts [summary registers $register_pins $sides]
+  puts [summary macros $macro_pins $sides]
+  puts [summary "registers+macros" [concat $register_pins $macro_pins] $sides]
+  puts [summary "port registers" $port_pins $sides]
+}
+print_table "late and early arrivals with the SDC's on-chip variation derates" {max min}
+set pins [concat $register_pins $macro_pins]
+set derated [arrivals $pins max]
+unset_timing_derate
+set low 1e9
+set high 0
+set widest 0
+foreach pin $pins late_derated $derated {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set widest [expr {max($widest, $late - $early)}]
+  set ratio [expr {$late_derated / $late}]
+  set low [expr {min($low, $ratio)}]
+  set high [expr {max($high, $ratio)}]
+  if {$ratio < 1.03 || $ratio > 1.07} {
+    error "clock_report: [get_full_name $pin] arrives at $late_derated ps with the derates and $late without them"
+  }
+}
+puts [format "clock_report: derated late arrivals are %.3f to %.3f times those without derates" $low $high]
+puts [format "clock_report: without derates, early arrivals lie up to %.1f ps before late ones" $widest]
+print_table "late arrivals without derates" {max}
