@@ -43,7 +43,8 @@ bench runs by their ``test=`` arguments and flow runs by what they check.
        0 in both halves and across groups, read as sources and old tags by
        younger lanes and later groups, then retired and flushed at every lane,
        while FP register 0 still takes a tag), and the tag uniqueness check of
-       every run
+       every run; the same test on the ECO'd synthesized and final netlists in
+       sign-off's gate-level runs of ``rename_eco`` (run E2)
    * - 3
      - A wrong-path group was dispatched the edge after a flush. Group 13 is in
        DO when the flush of group 10 is sampled at F0. ``dispatch_valid`` came

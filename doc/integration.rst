@@ -171,11 +171,23 @@ Pin order          the pins of each edge in order, with their layers
 =================  ==========================================================
 
 The timing models are written with the block's clock tree propagated, so every
-arc to and from a register carries the tree's insertion delay. In run B10 the
-registers' mean clock arrival is 291.2 ps at SS and 179.4 ps at FF (earliest
-233.5 and 143.7 ps, latest 355.7 and 237.5 ps; ``scripts/clock_report.tcl`` on
-the final database with its extraction), and the macros' mean 292.7 ps and
-183.4 ps. The port
+arc to and from a register carries the tree's insertion delay. From
+``scripts/clock_report.tcl`` on each final database with its extraction, in ps:
+
+==============================  ===========================  ===========================
+Clock pins                      B10 (frozen), SS / FF        E2 (ECO'd), SS / FF
+==============================  ===========================  ===========================
+registers, mean (no derate)     299.7 / 183.8                300.8 / 184.5
+registers, range (no derate)    259.4-338.8 / 158.1-226.2    260.3-343.2 / 158.5-229.7
+macros, mean (no derate)        299.4 / 187.0                300.5 / 187.7
+registers, mean (derated)       291.2 / 179.4                292.3 / 180.2
+registers, earliest early       233.5 / 143.7                234.5 / 144.0
+registers, latest late          355.7 / 237.5                360.3 / 241.1
+==============================  ===========================  ===========================
+
+"No derate" is each pin's late arrival with the SDC's on-chip variation derates
+taken off; "derated" rows are the arrivals that setup (late, 5% slower) and
+hold (early, 5% faster) see, and their mean is that of both. The port
 budgets of the interface (section Ports) are taken from the clock at the block's
 registers, not at its pin (the SDC names a register's clock pin as the reference
 of every port delay). Treat the block's ``core_clk`` pin as a clock sink with

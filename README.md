@@ -15,115 +15,123 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Run B10 with its timing ECO is the frozen run of record.** RTL d24b94a (the RTL frozen at
-bed6943, changed once after freeze: each unit has its own copy of the reset register, sampled from
-`core_rst` at the same edge; specification, section RTL change after freeze), flow and back end at
-95296c9. The outline stated at RTL freeze (187.866 by 187.92 um, a 75.114 by 75.06 um northeast
-notch) is a locked limit and the flow builds it.
+**Both levels pass sign-off: `rename` (the frozen design, run B10 with its timing ECO) and
+`rename_eco` (the ECO for integer register 0 on it, run E2).** Each passed a recording run and a
+`--release` run of `signoff run` (release bars: nothing open, figures within 2% of
+[runs/signoff.csv](runs/signoff.csv)): SIGNOFF PASS rename, 30 passed, and SIGNOFF PASS
+rename_eco, 31 passed, both modes at the SS, TT and FF corners; `signoff/pending` is empty. The
+project's own checks pass on both databases (`make own-checks`, `make eco-own-checks`).
 
-**`signoff run signoff/rename.toml` ends in SIGNOFF PASS for `rename`** (29 checks passed in
-both modes at the SS, TT and FF corners; frozen, antenna, rebuilt, levels and record are not
-applicable), and the project's own checks pass on the same database (`make own-checks`: the
-floorplan check, the clock report at both corners, the scan shift of all 16 chains and the
-four-state run). `signoff/pending` is empty. The figures are in [runs/signoff.csv](runs/signoff.csv).
+**Release 1.0 is not made yet.** It is the commit whose clean-checkout `make release` gives these
+figures, and that run (both levels from an empty build folder, about 4 h 40 min by the parts
+below) has not been made. The databases above were built from an empty build folder on this
+machine, not from a clean checkout in one command: B10 at RTL d24b94a with flow and back end
+95296c9, E2 at c813849. A clean-checkout `make signoff-frozen` (the frozen level alone) of
+914e385 was started for its wall time; see the open items.
 
-How B10 was built, from an empty build folder on this machine (records in
-[runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)):
+How the two databases were built (records in [runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)
+and [runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)):
 
 - `make route BACKEND_BUILD=build/backend_b10 NUM_CORES=14`: 3 h 14 min (synthesis to global
   route 20 min, the detailed router 2 h 52 min, ending by itself after pass 32 with no marker,
   29.7 GB at its peak). Two builds on two machines gave the same figures up to the router's last pass.
-- The timing ECO stage (`flow/scripts/eco.tcl`, 6 threads) read the routed database's own
-  extraction (setup +19.3 ps at SS, hold -16.9 ps at FF on 14 endpoints, no slew miss) and
-  repaired hold by swapping 38 cells to another threshold-voltage flavour of the same layout
-  (32 on the failing data paths, 6 clock-tree cells), which needs no routing: hold +6.2 ps at FF,
-  setup +9.4 ps at SS. Extraction, the ECO, finishing and GDS took about 6 minutes on 6 threads.
-- `signoff run signoff/rename.toml -j 8 --record`: 17 minutes, SIGNOFF PASS.
-
-`make signoff` as one command from a clean checkout has not been timed; its parts above add up to
-about 3 h 40 min on this machine, plus the ECO for integer register 0 below.
+- The timing ECO stage (`flow/scripts/eco.tcl`, 6 threads) repaired hold by swapping 38 cells to
+  another threshold-voltage flavour of the same layout (32 on the failing data paths, 6
+  clock-tree cells), which needs no routing: hold -16.9 to +6.2 ps at FF, setup +19.3 to +9.4 ps
+  at SS. Extraction, the ECO, finishing and GDS took about 6 minutes.
+- The ECO for integer register 0 (below): global step about 10 minutes on 4 threads, detailed
+  route 13.6 minutes on 12 threads, finishing and GDS about 5 minutes.
+- `signoff run` took 15 to 17 minutes for each level on 7 or 8 threads.
 
 ### ECO for integer register 0 (run E2)
 
 A uop whose destination is integer register 0 takes no tag and writes no map entry
 (specification, section Integer register 0). The RTL, model, testbench and design-file changes
 are patches in eco/, applied by `make eco-src` to a copy, so the frozen design still builds as
-before. The ECO'd copy passes its bench (15 runs, among them `zero_dest`, review row 2's run),
+before; the ECO'd copy passes its bench (15 runs, among them `zero_dest`, review row 2's run),
 coverage and mutants in CI. The layout ECO (`flow/scripts/eco_zero_dest.tcl`) on B10's final
-database adds an OR5 and an OA21 in each lane, 20 instances, moves no cell or macro, and expects
-+24.7 ps of setup at SS at the change's endpoints after detailed routing. The instance count
-script passes on the global step's database: 20 of 64,433 instances (0.03%, limit 2%), every
-macro kept. Its detailed route hands the router only the 357 touched nets (the others keep their
-wires and lose their guides); its first pass took 37 minutes on 6 threads and left 5,996 markers,
-its second 39 minutes and 1,554 (749 of them M1 spacing and 537 M2 spacing, which did not fall
-between the passes and were not located), and the route was in its third pass when this was
-written. **So there is no ECO'd database
-yet:** its finishing, GDS, views, `signoff run signoff/rename_eco.toml` and own checks have not
-been run, and the ECO'd column below is empty
-([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst), run E2).
+database gates each lane's destination valid bit with an OR5 and an OA21, 20 added instances, and
+moves, resizes or removes none: 20 of 64,433 instances touched (0.03%, limit 2%, every macro kept,
+`make eco-count` on the final database). The router is handed only the 357 touched nets and ends
+by itself with no marker after 5 passes. Equivalence proves the ECO'd layout against the ECO'd
+RTL, [frozen] finds the outline, pins and pin order unchanged, and the bench runs on the ECO'd
+netlist. Hold at FF is thinner than the frozen database's (+2.8 against +6.2 ps): a rerouted net
+beside one clock trunk net adds 3.8 fF of coupling to it and moves the even integer ring macro's
+clock 3.6 ps later ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)).
 
 ## Targets
 
-Frozen: run B10 with its timing ECO (RTL d24b94a, flow 95296c9), `signoff run --record` and the
-own checks on its final database. The ECO'd column is the ECO for integer register 0 on that
-database (run E2, below).
+Frozen: run B10 with its timing ECO (RTL d24b94a, flow 95296c9). ECO'd: run E2 on it (flow
+c813849). Each column is `signoff run --record` and `--release` on its final database, and the own
+checks on the same database.
 
 | Target | Specification | Frozen (B10) | ECO'd (E2) |
 |---|---|---|---|
-| Throughput | 10 uops per cycle | 10 (sign-off bench) | not yet made |
-| Decode to dispatch | at most 7 cycles | 6 | not yet made |
-| Flush to first renamed group | at most 9 cycles | 8 | not yet made |
-| Setup, SS / TT / FF | 0 or better | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | not yet made |
-| Hold, both modes, SS / TT / FF | 0 or better | +6.6 / +10.2 / +6.2 ps | not yet made |
-| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 313 ps at SS) | not yet made |
-| Clock slew at TT | at most 60 ps | 56.8 ps | not yet made |
-| Port registers' clock arrival from their mean | within 62.5 ps | sign-off 37.9 / 39.4 / 40.5 ps (SS / TT / FF); own clock report 65.4 ps at SS, 59.9 at FF (see below) | not yet made |
-| IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.44% | not yet made |
-| Routing, DRC, LVS | clean | router ended with 0 markers; sign-off routing, DRC (judged rules) and LVS pass | not yet made |
-| Power | (reported) | 124.8 mW at TT on the workload | not yet made |
-| Cells | about 50,000 | 53,921 synthesized; 61,603 placed (4,809 hold cells) | not yet made |
-| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | same outline |
-| Utilization over the L-shaped core | 46% at RTL freeze | 49.0% (own check) | not yet made |
-| SLVT share | at most 32% of cells | 14.8% (own check) | not yet made |
-| Wire length | (reported) | 909,970 um | not yet made |
-| Instances touched by the ECO | at most 2% | — | 20 of 64,433 (0.03%), global step |
+| Throughput | 10 uops per cycle | 10 (sign-off bench) | 10 |
+| Decode to dispatch | at most 7 cycles | 6 | 6 |
+| Flush to first renamed group | at most 9 cycles | 8 | 8 |
+| Setup, SS / TT / FF | 0 or better | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
+| Hold, both modes, SS / TT / FF | 0 or better | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
+| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
+| Clock slew at TT | at most 60 ps | 56.8 ps | 56.8 ps |
+| Port registers' clock arrival from the mean (sign-off) | within 62.5 ps | 37.9 / 39.4 / 40.5 ps (SS / TT / FF) | 41.2 / 42.3 / 43.2 ps |
+| IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
+| Routing, DRC, LVS | clean | router ended with 0 markers; sign-off routing, DRC (judged rules) and LVS pass | the same |
+| Power | (reported) | 124.78 mW at TT on the workload | 124.82 mW |
+| Cells | about 50,000 | 53,921 synthesized; 61,603 placed (4,809 hold cells) | 53,794 synthesized; 61,623 placed |
+| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | the same outline ([frozen]) |
+| Utilization over the L-shaped core | 46% at RTL freeze | 49.0% (own check) | 49.0% |
+| SLVT share | at most 32% of cells | 14.8% (own check) | 14.8% |
+| Scan chains and shift | 16 chains | 16 of 343 to 344 flops, all shift (own) | the same |
+| Wire length | (reported) | 909,970 um | 911,950 um |
+| Instances touched by the ECO | at most 2% | — | 20 of 64,433 (0.03%), macros kept |
+
+The own clock report (`make clock-report`) gives each database's insertion delays; the frozen
+database's are in [doc/integration.rst](doc/integration.rst).
 
 ## Open items and known weaknesses
 
-Sign-off leaves nothing open on the frozen database. What it and the project's own checks show
-as thin or unmeasured:
+Sign-off leaves nothing open on either database. What it and the project's own checks show as
+thin or unmeasured:
 
-- **Own clock report over the port-skew bar.** `scripts/clock_report.tcl` on the final database
-  puts the 1,320 port registers it finds up to 65.4 ps from their mean arrival at SS (latest
-  354.7 ps, mean 289.3 ps) and 59.9 ps at FF, against the requirement's 62.5 ps. Sign-off's port
-  skew, over the 1,349 port registers it finds, reads 37.9 ps at SS and passes. The two differ in
-  the registers counted and in the measure; the difference was not traced. Run B7's final database read 56.9 ps in the same report;
-  B10 before its timing ECO was not kept in a record of this report. B10's ECO made six
-  clock-tree cells faster or slower, which moves arrivals. This is listed as a miss of the own
-  report.
-- **Thin margins.** Hold is +6.2 ps at FF, from 38 threshold-voltage swaps; the flow's hold
-  repair at global route aims at 0 ps, and detailed routing took 18 ps from it (global route
-  +1.4 ps, routed -16.9 ps), so the next route should repair hold at global route with a margin;
-  B10's route was kept, since any change upstream routes again (3 hours). Setup is +9.4 ps at SS
-  (from a log macro's read data to the even integer ring macro's read address); the clock swaps
-  took it from +19.3 ps. Clock slew at TT is 56.8 ps against 60.
+- **Release 1.0 and the clean-checkout wall time.** `make release` (both levels from a clean
+  checkout, with `--release`, and the views) has not been run as one command, so no commit is
+  named release 1.0. Its parts add to about 4 h 40 min on this machine, over the 4 hours asked
+  of `make signoff`; most of it is the detailed router's tail (below).
+- **Thin margins.** Hold is +6.2 ps at FF on the frozen database and +2.8 ps on the ECO'd one;
+  the flow's hold repair at global route aims at 0 ps and detailed routing took 18 ps from it, so
+  the next route should repair hold at global route with a margin. B10's route was kept, since
+  any change upstream routes again (3 hours). Setup is +9.4 ps at SS (from a log macro's read
+  data to the even integer ring macro's read address). Clock slew at TT is 56.8 ps against 60.
+- **Own clock report against sign-off's port skew.** The report's first table mixes each port
+  register's derated late arrival with its derated early one (the SDC's 5% on-chip variation
+  each way), and so reads 65.4 ps from the mean at SS and 59.9 at FF on B10 (69.5 and 63.2 on E2)
+  where sign-off reads 37.9 and 40.5 (41.2 and 43.2). With the derates taken off, the late
+  arrivals of the 1,320 port registers it finds lie within 39.5 ps of their mean at SS and 44.2 at
+  FF on B10 (43.5 and 47.3 on E2), which is what sign-off's figure measures. The bar is sign-off's
+  check, and the report does not judge it.
 - **Router time.** Four passes take the markers from 28,447 to 18 in 75 minutes; the next 28
   passes, 1 h 40 min, most of them on one thread, circle over 1 to 29 M6 markers at one place
   over log macro 0, where signal wires to the log macros' write data pins meet the via stacks
   from the macros' M5 straps to M8. That spot is not fixed.
+- **ECO routing.** The ECO's router takes the clock trunks' double-spacing rule off the nets that
+  keep their wires, because it held those wires to the rule at the buffers' pins where the
+  routing stage's router had accepted them (1,300 markers that could not fall). Sign-off's
+  routing check holds such nets to the LEF's spacing, as the note of its run says. The ECO also
+  reroutes the nets of cells within a micron of a new cell, so that the router finds their pins;
+  one of them now runs beside a clock trunk net (above).
 - **What sign-off does not judge or cannot see** (its own notes): the DRC deck ran on 73 of the
-  die's 361 windows, and 41,082 markers in 17 rules that stock blocks also break are not judged;
-  ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and extracted no device; the
-  SRAM macros are black boxes with typical-only timing, so macro paths, macro power and the IR
-  drop near the macros are estimates; 5 of 20,066 RTL compare points rest on 20,000 random
-  cycles, not a proof; power has no glitch power.
+  die's 361 windows, and 41,082 (frozen) and 41,218 (ECO'd) markers in 17 rules that stock blocks
+  also break are not judged; ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and
+  extracted no device; the SRAM macros are black boxes with typical-only timing, so macro paths,
+  macro power and the IR drop near the macros are estimates; 5 of 20,066 RTL compare points rest
+  on 20,000 random cycles, not a proof; power has no glitch power.
 - The register port's `reg_wdata` is not read (writes only clear counters); it is listed under
   [[allow]] in `signoff/rename.toml`.
 - Hold cells are 4,809, 7.8% of the placed cells; they are set by the registers' clock spread
-  (about 122 ps at SS in the own report), not by the macros.
+  (79 ps at SS without derates in the own report), not by the macros.
 - The testbench does not run in Icarus 13, which crashes on its constructs, so the four-state run
   has a bench of its own. The reset test depends on its seed (below).
-- `make signoff` from a clean checkout has not been run as one timed command.
 
 ## What CI checks
 
@@ -188,13 +196,16 @@ and their `5_3_eco.odb` copied from `5_route.odb`, as their run records say. The
 takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by side.
 
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs
-  `signoff run signoff/rename.toml` (every check, both modes, both corners) and
+  `signoff run signoff/rename.toml` (every check, both modes, the SS, TT and FF corners) and
   `make own-checks` (the floorplan check on the final database, the clock report at both corners,
   the scan shift simulation on the final netlist and the four-state run), and then does the same
-  for the ECO with `make eco-signoff`.
+  for the ECO with `make eco-signoff`. `make signoff-frozen` stops after the frozen level.
+  `SIGNOFF_FLAGS=--release` (or `--record`) is handed to both sign-off runs. `make release` is
+  `make signoff SIGNOFF_FLAGS=--release` followed by the views of both levels.
 - `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, pin order, the
-  shift mode's SDC, and for each corner (in a session of its own) the Liberty timing model, the
-  functional SDC as read and the SPEF. `VIEWS_FROM=FOLDER` takes them from another back-end folder.
+  shift mode's SDC, the SPEF for each corner, and for the slow, typical and fast corners (each in a
+  session of its own) the Liberty timing model and the functional SDC as read. `VIEWS_FROM=FOLDER`
+  takes them from another back-end folder.
 - The ECO for integer register 0: `make eco-src` and `make eco-check` (the patched sources and
   their function checks), `make eco-synth` (the ECO'd RTL synthesized, for equivalence),
   `make eco-layout` (the script on the routed database in `ZERO_DEST_IN`, written to
