@@ -203,7 +203,11 @@ Own checks on the ECO'd database
 49.0%, SLVT 14.8% of 61,623 cells, 16 chains of 343 and 344 flops, every pin on its edge and in
 order), the scan shift passes all 16 chains on the ECO'd netlist, and ``make eco-count`` passes on
 the final database (20 added, 0 removed, resized or moved, of 64,433: 0.03%; every macro kept).
-The clock report is given in the README with the frozen database's.
+The clock report is given in the README with the frozen database's. Its second table takes the
+SDC's derates off and checks that each late arrival falls by 3 to 7%; a copy of the script with
+``unset_timing_derate`` left out, run on B10's final database at SS, stopped as it should
+("core.do_valid$_DFF_P_/CLK arrives at 311.774567 ps with the derates and 311.774567 without
+them").
 
 Hand-off views
 --------------
