@@ -173,7 +173,9 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-frozen
 	$(MAKE) --no-print-directory eco-signoff ZERO_DEST_IN=$(BACKEND_BUILD)
 
-signoff-frozen: gds
+# The recorded faults of the floorplan check turn a macro and move a pin in the flow's own placed
+# database, so it is built too (the back end starts from the global placement).
+signoff-frozen: gds $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks

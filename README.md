@@ -26,8 +26,21 @@ project's own checks pass on both databases (`make own-checks`, `make eco-own-ch
 figures, and that run (both levels from an empty build folder, about 4 h 40 min by the parts
 below) has not been made. The databases above were built from an empty build folder on this
 machine, not from a clean checkout in one command: B10 at RTL d24b94a with flow and back end
-95296c9, E2 at c813849. A clean-checkout `make signoff-frozen` (the frozen level alone) of
-914e385 was started for its wall time; see the open items.
+95296c9, E2 at c813849.
+
+**Clean-checkout run of the frozen level.** `make signoff-frozen NUM_CORES=14` on a clean clone
+of 914e385 with an empty HOME (beside this session's CI run and sign-off runs for its first 20
+minutes) rebuilt B10 with the same figures at every stage (router passes 28,447, 7,117, ... 0
+after pass 32; timing ECO 19.3/-16.9 ps to the same 38 swaps; sign-off setup +9.448 ps, hold
++6.185 ps, wire 909,970 um, power 124.78 mW; record 18 of 18 within 2%): route ended after 3 h
+27 min, and the command stopped after 3 h 41 min (13,278 s) in sign-off with 29 checks passed
+and one failed: the recorded faults of the floorplan check need the flow's own placed database
+(`build/flow/3_place.odb`), which the back end does not use and `make signoff` did not build.
+`signoff-frozen` now depends on it; that fix has not been run as one command from a clean
+checkout. In the same clone, `make place` then took 203 s, `signoff run ... --only faults` passed
+3 of 3, and `make own-checks` passed in 204 s (floorplan check, clock report, 16 chains shifted,
+four-state run). The parts add to about 3 h 50 min for the frozen level, and about 4 h 40 min with
+the ECO, over the 4 hours asked of `make signoff`.
 
 How the two databases were built (records in [runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)
 and [runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)):
@@ -97,7 +110,8 @@ thin or unmeasured:
 - **Release 1.0 and the clean-checkout wall time.** `make release` (both levels from a clean
   checkout, with `--release`, and the views) has not been run as one command, so no commit is
   named release 1.0. Its parts add to about 4 h 40 min on this machine, over the 4 hours asked
-  of `make signoff`; most of it is the detailed router's tail (below).
+  of `make signoff` (the frozen level alone, measured above, about 3 h 50 min); the detailed
+  router's tail (below) is 1 h 40 min of it.
 - **Thin margins.** Hold is +6.2 ps at FF on the frozen database and +2.8 ps on the ECO'd one;
   the flow's hold repair at global route aims at 0 ps and detailed routing took 18 ps from it, so
   the next route should repair hold at global route with a margin. B10's route was kept, since
