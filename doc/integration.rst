@@ -153,7 +153,9 @@ corner's Liberty model in an OpenROAD session of its own (a second corner loaded
 would lend the model its delays), from an SDC without a driving cell on the
 inputs. ``make eco-views`` writes the same set for the ECO'd design into
 ``build/eco/views``. The frozen views are written from run B10 with its timing
-ECO, which sign-off passes (see the README for the run and commit).
+ECO, which sign-off passes (see the README for the run and commit). Release 1.0's
+views are those that its clean-checkout ``make release`` wrote (run R1), from
+databases whose sign-off figures equal B10's and E2's.
 
 =================  ==========================================================
 View               Contents

@@ -63,6 +63,8 @@ B10 SO   d24b94a      sign-off      +9.4 / 0              +6.2 fast      0      
 E2 GR    d24b94a+ECO  ECO global    +24.7 expected        +100.4 fast    0             not run  not read  61,623        not read  eco_zero_dest
 E2 DR    d24b94a+ECO  ECO route     +13.5 / 0             +2.8 fast      0             0        not read  61,623        not read  eco_zero_dest
 E2 SO    d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     eco_zero_dest
+R1 SO    d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     release_1_0
+R1E SO   d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     release_1_0
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -94,4 +96,7 @@ register 0 on B10's final database; as for E1, its GR row gives the slack expect
 change's 43 endpoints. E2 DR is the ECO's detailed route to its end (commit c813849, the
 router stopped by itself with no marker after its pass 4), timed by the finishing stage's own
 extraction; E2 SO is ``signoff run signoff/rename_eco.toml`` on it (SIGNOFF PASS), whose area
-column is sign-off's cell area.
+column is sign-off's cell area. R1 is release 1.0: one clean-checkout
+``make release NUM_CORES=14`` of commit e5392fc from an empty build folder (4 h 34 min 20 s), whose
+R1 SO and R1E SO rows are its ``--release`` sign-off runs of the frozen and the ECO'd level; every
+figure of both reports but the RTL simulation's run time equals B10 SO's and E2 SO's.

@@ -22,25 +22,16 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 rename_eco, 31 passed, both modes at the SS, TT and FF corners; `signoff/pending` is empty. The
 project's own checks pass on both databases (`make own-checks`, `make eco-own-checks`).
 
-**Release 1.0 is not made yet.** It is the commit whose clean-checkout `make release` gives these
-figures, and that run (both levels from an empty build folder, about 4 h 40 min by the parts
-below) has not been made. The databases above were built from an empty build folder on this
-machine, not from a clean checkout in one command: B10 at RTL d24b94a with flow and back end
-95296c9, E2 at c813849.
-
-**Clean-checkout run of the frozen level.** `make signoff-frozen NUM_CORES=14` on a clean clone
-of 914e385 with an empty HOME (beside this session's CI run and sign-off runs for its first 20
-minutes) rebuilt B10 with the same figures at every stage (router passes 28,447, 7,117, ... 0
-after pass 32; timing ECO 19.3/-16.9 ps to the same 38 swaps; sign-off setup +9.448 ps, hold
-+6.185 ps, wire 909,970 um, power 124.78 mW; record 18 of 18 within 2%): route ended after 3 h
-27 min, and the command stopped after 3 h 41 min (13,278 s) in sign-off with 29 checks passed
-and one failed: the recorded faults of the floorplan check need the flow's own placed database
-(`build/flow/3_place.odb`), which the back end does not use and `make signoff` did not build.
-`signoff-frozen` now depends on it; that fix has not been run as one command from a clean
-checkout. In the same clone, `make place` then took 203 s, `signoff run ... --only faults` passed
-3 of 3, and `make own-checks` passed in 204 s (floorplan check, clock report, 16 chains shifted,
-four-state run). The parts add to about 3 h 50 min for the frozen level, and about 4 h 40 min with
-the ECO, over the 4 hours asked of `make signoff`.
+**Release 1.0 is commit e5392fc.** `make release NUM_CORES=14` on a clean clone of e5392fc
+with an empty HOME, alone on the machine, rebuilt both levels from an empty build folder to GDS,
+ended in SIGNOFF PASS rename (30 passed) and SIGNOFF PASS rename_eco (31 passed), both with
+`--release`, passed the project's own checks on both final databases and wrote the views of
+both, with exit status 0 in **4 h 34 min 20 s** (16,460 s; run R1,
+[runs/release_1_0.rst](runs/release_1_0.rst)). Its `make signoff` part (everything but the
+views) took 4 h 27 min 40 s, of which the frozen level about 3 h 48 min and its detailed router
+3 h 03 min: over the 4 hours asked (below). Every figure of its two sign-off reports but the RTL
+simulation's run time equals that of the B10 and E2 runs in the table, and each report's record
+check passed 18 of 18 against [runs/signoff.csv](runs/signoff.csv). It ran on this machine only.
 
 How the two databases were built (records in [runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)
 and [runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)):
@@ -76,7 +67,8 @@ clock 3.6 ps later ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)).
 
 Frozen: run B10 with its timing ECO (RTL d24b94a, flow 95296c9). ECO'd: run E2 on it (flow
 c813849). Each column is `signoff run --record` and `--release` on its final database, and the own
-checks on the same database.
+checks on the same database. Release 1.0 (run R1, commit e5392fc, one clean-checkout
+`make release`) rebuilt both databases and gave every figure below again.
 
 | Target | Specification | Frozen (B10) | ECO'd (E2) |
 |---|---|---|---|
@@ -96,8 +88,9 @@ checks on the same database.
 | Utilization over the L-shaped core | 46% at RTL freeze | 49.0% (own check) | 49.0% |
 | SLVT share | at most 32% of cells | 14.8% (own check) | 14.8% |
 | Scan chains and shift | 16 chains | 16 of 343 to 344 flops, all shift (own) | the same |
-| Wire length | (reported) | 909,970 um | 911,950 um |
+| Wire length | (reported) | 909,971 um | 911,950 um |
 | Instances touched by the ECO | at most 2% | — | 20 of 64,433 (0.03%), macros kept |
+| `make signoff` from a clean checkout | within 4 hours | both levels 4 h 27 min 40 s (R1, e5392fc): **missed**; frozen level about 3 h 48 min | (in the same run) |
 
 The own clock report (`make clock-report`) gives each database's insertion delays; the frozen
 database's are in [doc/integration.rst](doc/integration.rst).
@@ -107,11 +100,11 @@ database's are in [doc/integration.rst](doc/integration.rst).
 Sign-off leaves nothing open on either database. What it and the project's own checks show as
 thin or unmeasured:
 
-- **Release 1.0 and the clean-checkout wall time.** `make release` (both levels from a clean
-  checkout, with `--release`, and the views) has not been run as one command, so no commit is
-  named release 1.0. Its parts add to about 4 h 40 min on this machine, over the 4 hours asked
-  of `make signoff` (the frozen level alone, measured above, about 3 h 50 min); the detailed
-  router's tail (below) is 1 h 40 min of it.
+- **`make signoff` takes 4 h 27 min 40 s from a clean checkout** (run R1), over the 4 hours
+  asked; `make release` with the views takes 4 h 34 min 20 s, and the frozen level alone about
+  3 h 48 min. The detailed router is 3 h 03 min of it, and its tail (below) 1 h 40 min. Shortening
+  it means routing the frozen design again, which would no longer be the signed-off database, so
+  it is left as it is and listed as a miss.
 - **Thin margins.** Hold is +6.2 ps at FF on the frozen database and +2.8 ps on the ECO'd one;
   the flow's hold repair at global route aims at 0 ps and detailed routing took 18 ps from it, so
   the next route should repair hold at global route with a margin. B10's route was kept, since
