@@ -7,8 +7,8 @@ Release 1.0 is commit e5392fc. This record gives the one clean-checkout run that
 Run
 ===
 
-``git clone`` of the repository at e5392fc into an empty folder, with the specification's
-shared folder beside it, then, alone on the machine (15 cores, 47 GB)::
+``git clone`` of the repository at e5392fc into an empty folder, then, alone on the machine
+(15 cores, 47 GB)::
 
     env HOME=<empty folder> make release NUM_CORES=14
 
