@@ -180,11 +180,11 @@ thin or unmeasured:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-The last landing's CI run (`.ci/run` on a clean clone, 8 threads) passed in 1,061 s. A clean clone
-of 35bc61b passed `.ci/run` with an empty HOME in 1,095 s (18 minutes; 6 passed, early run 57 s,
-faults 18 s) beside the clean-checkout back-end run's placement and router on 14 threads. Earlier
-clean clones took 22 to 41 minutes, most of it placement in its routability mode and through
-detailed placement, so that the keep-out check is made on a legal placement. CI aims at 20 minutes.
+A clean clone of 8c9fc2c passed `.ci/run` with an empty HOME in 1,080 s (18 minutes; 6 passed,
+flow through placement 1,009 s, function 248 s and ECO copy 407 s beside it, then the early run
+and faults), alone on the machine after the release run. The landing before passed CI in 922 s.
+Earlier clean clones took 22 to 41 minutes, most of it placement in its routability mode and
+through detailed placement, so that the keep-out check is made on a legal placement. CI aims at 20 minutes.
 
 ## Use
 
