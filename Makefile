@@ -15,7 +15,9 @@ export TMPDIR = /tmp
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
 	AO221x1_ASAP7_75t_* AO33x2_ASAP7_75t_* OA33x2_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Each run of the flow's own make is serial (-j1), also where `make signoff` runs parts of the
+# project side by side.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	RESULTS_DIR=$(CURDIR)/$(FLOW_BUILD) \
@@ -46,6 +48,8 @@ flow-ci: place
 # Stage keys
 # A stage is redone only when the hash of its inputs changes. Each key holds the hash of the stage's
 # own files and settings and of the key before it, so a change upstream reaches every later stage.
+# A key is written to a file of its own first and replaces the old key only if it differs, so that
+# makes running side by side, which may hash the same key at once, never leave a partial key.
 KEY_FILES_synth = $(sort $(wildcard rtl/*.sv)) flow/config.mk
 KEY_SETTINGS_synth = $(DONT_USE_CELLS) $(FLOW_HOME) $(shell yosys -V)
 KEY_FILES_floorplan = flow/scripts/floorplan.tcl
@@ -61,8 +65,8 @@ $(STAMPS)/place.key: $(STAMPS)/scan.key
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(STAMPS)
-	@(sha256sum $(KEY_FILES_$*) && echo '$(KEY_SETTINGS_$*)' && cat $(filter %.key,$^) /dev/null) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; (sha256sum $(KEY_FILES_$*) && echo '$(KEY_SETTINGS_$*)' && cat $(filter %.key,$^) /dev/null) | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$*: inputs changed"; fi
 
 # Synthesis
 # ORFS judges its own inputs by date, so its results are removed before a run.

@@ -14,8 +14,8 @@ eco-src: $(ECO_BUILD)/src.done
 # Hash the sources and patches
 $(ECO_BUILD)/src.key: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@sha256sum $(ECO_KEY_FILES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco-src: inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(ECO_KEY_FILES) | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "eco-src: inputs changed"; fi
 
 # Copy the sources and apply the patches in name order
 # The bench and sign-off read design.json's paths from the repository root, so the copy's paths
@@ -47,7 +47,8 @@ eco-check: eco-src
 # writes the database and the netlist.
 ZERO_DEST_IN ?= build/backend
 ZERO_DEST_OUT ?= build/eco/backend
-ZERO_DEST_ORFS = $(ORFS) \
+ECO_CORES ?= $(NUM_CORES)
+ZERO_DEST_ORFS = $(ORFS) NUM_CORES=$(ECO_CORES) \
 	WORK_HOME=$(CURDIR)/$(ZERO_DEST_OUT) \
 	RESULTS_DIR=$(CURDIR)/$(ZERO_DEST_OUT) \
 	LOG_DIR=$(CURDIR)/$(ZERO_DEST_OUT)/logs \
@@ -108,19 +109,26 @@ eco-views: $(ZERO_DEST_OUT)/6_final.gds
 # The scan chains are those of the frozen database, since the ECO adds no flop.
 eco-own-checks: $(ZERO_DEST_OUT)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan FLOW_BUILD=$(ZERO_DEST_OUT) \
-		CHECK_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb
+		CHECK_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb NUM_CORES=$(CHECK_CORES)
 	$(MAKE) --no-print-directory clock-report BACKEND_BUILD=$(ZERO_DEST_OUT) \
-		CLOCK_REPORT_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb
+		CLOCK_REPORT_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb NUM_CORES=$(CHECK_CORES)
 	SCAN_SHIFT_DIR=$(ECO_BUILD)/scan_shift FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh \
 		$(ZERO_DEST_OUT)/6_final.v $(ZERO_DEST_IN)/reports/3_scan_chains.rpt
 	$(MAKE) --no-print-directory eco-count COUNT_DB=$(ZERO_DEST_OUT)/6_final.odb
 
+# In `make signoff`, the own checks of the ECO follow those of the frozen level.
+eco-checks: frozen-checks $(ZERO_DEST_OUT)/6_final.odb
+	$(MAKE) --no-print-directory eco-own-checks
+
 # Sign-off of the ECO
 ECO_SIGNOFF_OUT ?= build/signoff/rename_eco
-eco-signoff: $(ZERO_DEST_OUT)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
-	signoff run signoff/rename_eco.toml -D frozen=$(ZERO_DEST_IN) -D eco=$(ZERO_DEST_OUT) -D synth=$(ECO_SYNTH) \
-		-j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+.PHONY: eco-signoff-run
+eco-signoff: eco-signoff-run
 	$(MAKE) --no-print-directory eco-own-checks
+
+eco-signoff-run: $(ZERO_DEST_OUT)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v
+	signoff run signoff/rename_eco.toml -D frozen=$(ZERO_DEST_IN) -D eco=$(ZERO_DEST_OUT) -D synth=$(ECO_SYNTH) \
+		-j $(ECO_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 # Synthesis of the ECO'd RTL, for sign-off's equivalence check against the ECO'd layout
 # The file list is read when the recipe runs, after the copy has been made. The frozen synthesis's

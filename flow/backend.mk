@@ -53,8 +53,8 @@ $(BACKEND_STAMPS)/finish.key: $(BACKEND_STAMPS)/eco.key
 
 $(BACKEND_STAMPS)/%.key: FORCE
 	@mkdir -p $(BACKEND_STAMPS)
-	@(sha256sum $(KEY_FILES_$*) && echo '$(KEY_SETTINGS_$*)' && cat $(filter %.key,$^) /dev/null) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; (sha256sum $(KEY_FILES_$*) && echo '$(KEY_SETTINGS_$*)' && cat $(filter %.key,$^) /dev/null) | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$*: inputs changed"; fi
 
 # Scan chains on a copy of the global placement
 $(BACKEND_BUILD)/3_place_gp.odb: $(BACKEND_STAMPS)/stitch.key | $(FLOW_BUILD)/3_place_gp.odb
@@ -167,18 +167,39 @@ $(VIEWS_BUILD)/rename.gds: $(VIEWS_FROM)/6_final.gds
 # writes runs/signoff.csv (the two cannot be given together). `make release` is the release run:
 # the same with --release, then the hand-off views of both levels.
 # `make signoff-frozen` stops after the frozen level.
+#
+# `make signoff` is one make of up to SIGNOFF_JOBS parts side by side, where a part does not wait
+# on another: the ECO'd RTL is synthesized beside the frozen level's stages, and once the frozen
+# level's final database is written, the ECO layout and the ECO's sign-off run take ECO_CORES
+# threads (NUM_CORES less SIDE_CORES) while the frozen level's sign-off run and then the own
+# checks of both levels take SIDE_CORES. Every stage up to the frozen level's final database runs
+# on NUM_CORES threads, as in a serial make.
 SIGNOFF_OUT ?= build/signoff/rename
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-frozen own-checks release
-signoff: signoff-frozen
-	$(MAKE) --no-print-directory eco-signoff ZERO_DEST_IN=$(BACKEND_BUILD)
+SIGNOFF_CORES ?= $(NUM_CORES)
+CHECK_CORES ?= $(NUM_CORES)
+SIGNOFF_JOBS ?= 4
+SIDE_CORES ?= 4
+.PHONY: signoff signoff-parts signoff-frozen signoff-frozen-run frozen-checks eco-checks own-checks release
+signoff:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-parts ZERO_DEST_IN=$(BACKEND_BUILD) \
+		SIGNOFF_CORES=$(SIDE_CORES) CHECK_CORES=$(SIDE_CORES) ECO_CORES=$$(( $(NUM_CORES) - $(SIDE_CORES) ))
+
+signoff-parts: signoff-frozen-run frozen-checks eco-signoff-run eco-checks
+
+# The own checks of the ECO'd database (eco-checks, in the ECO's make file) follow these on the
+# same threads.
+frozen-checks: signoff-frozen-run
+	$(MAKE) --no-print-directory own-checks
+
+signoff-frozen: signoff-frozen-run
+	$(MAKE) --no-print-directory own-checks
 
 # The recorded faults of the floorplan check turn a macro and move a pin in the flow's own placed
 # database, so it is built too (the back end starts from the global placement).
-signoff-frozen: gds $(FLOW_BUILD)/3_place.odb
-	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(NUM_CORES) \
+signoff-frozen-run: gds $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/rename.toml -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_CORES) \
 		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory own-checks
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -186,9 +207,10 @@ release:
 	$(MAKE) --no-print-directory eco-views ZERO_DEST_IN=$(BACKEND_BUILD)
 
 own-checks: $(BACKEND_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb \
+		NUM_CORES=$(CHECK_CORES)
+	$(MAKE) --no-print-directory clock-report NUM_CORES=$(CHECK_CORES)
+	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(CHECK_CORES)
 	bash scripts/fourstate.sh
 
 # Layout picture of the final database (placement density, macros and outline)
