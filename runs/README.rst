@@ -65,6 +65,8 @@ E2 DR    d24b94a+ECO  ECO route     +13.5 / 0             +2.8 fast      0      
 E2 SO    d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     eco_zero_dest
 R1 SO    d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     release_1_0
 R1E SO   d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     release_1_0
+R2 SO    d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     release_1_0
+R2E SO   d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     release_1_0
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -99,4 +101,6 @@ extraction; E2 SO is ``signoff run signoff/rename_eco.toml`` on it (SIGNOFF PASS
 column is sign-off's cell area. R1 is release 1.0: one clean-checkout
 ``make release NUM_CORES=14`` of commit e5392fc from an empty build folder (4 h 34 min 20 s), whose
 R1 SO and R1E SO rows are its ``--release`` sign-off runs of the frozen and the ECO'd level; every
-figure of both reports but the RTL simulation's run time equals B10 SO's and E2 SO's.
+figure of both reports but the RTL simulation's run time equals B10 SO's and E2 SO's. R2 is the same release
+run of commit dbc7bec (the same design; make signoff runs its independent parts side by side)
+on a second machine, 3 h 37 min 38 s, with the same figures.

@@ -92,3 +92,54 @@ What this run does not show
   B10 and E2 builds gave the same figures, but no other machine has run e5392fc.
 - The sign-off notes that each run prints (the DRC deck on 73 of 361 windows, no device-level
   LVS, typical-only SRAM views, 5 compare points on random cycles) stand as in the README.
+
+Second run on another machine (run R2, commit dbc7bec)
+======================================================
+
+Commit dbc7bec changes only how ``make signoff`` orders its work (``flow/backend.mk``,
+``eco/eco.mk``, ``Makefile``): it is one make of up to four parts side by side. The ECO'd RTL is
+synthesized beside the frozen level's stages; once the frozen level's final database exists, the
+ECO layout and the ECO's sign-off run take NUM_CORES less SIDE_CORES threads (10) while the frozen
+level's sign-off run and then the own checks of both levels take SIDE_CORES (4). Every stage up to
+the frozen level's final database runs on NUM_CORES threads as before.
+
+``git clone`` of dbc7bec into an empty folder on a second machine of the same kind (15 cores,
+47 GB), alone on it, empty HOME and empty build folder::
+
+    make release NUM_CORES=14
+
+Result: exit status 0 in 13,058 s (3 h 37 min 38 s), 08:27:51 to 12:05:29 UTC. Times read from
+the files each part wrote:
+
+============================================  ===========  =============
+Part                                          Ended (UTC)  Time
+============================================  ===========  =============
+synthesis to global route (frozen)            08:45:35     17 min 44 s
+detailed route (ended by itself, no marker)   11:25:47     2 h 40 min 12 s
+timing ECO, finishing, GDS                    11:29:48     4 min 01 s
+ECO layout (beside the frozen sign-off run)   11:49:07     19 min 19 s
+``signoff run signoff/rename.toml --release`` 11:51:15     21 min 27 s (-j 4)
+own checks of both levels                     11:56 to     on 4 threads
+``signoff run signoff/rename_eco.toml ...``   12:00:19     11 min 12 s (-j 10)
+views of both levels                          12:05:29     5 min 07 s
+============================================  ===========  =============
+
+``make signoff`` (everything before the views) took about 3 h 32 min 31 s (08:27:51 to 12:00:22,
+when the views began): within the 4 hours asked. Of the gain against R1 (4 h 27 min 40 s),
+about 30 minutes come from running the parts after the frozen level's final database side by
+side (34.6 minutes from the router's end to the last check, against about 64 in R1) and the rest
+from this machine's faster router (2 h 40 min against 3 h 03 min, the same 32 passes).
+
+Figures: the router's passes gave 28,447, 7,117, 6,140, 180 and 18 markers through pass 4 and
+ended with none after pass 32, as in B10 and R1. SIGNOFF PASS rename (29 passed) and SIGNOFF
+PASS rename_eco (30 passed), both with ``--release``; each ``record`` check passed 18 of 18.
+Setup +9.448 / +13.456 ps at SS, hold +6.185 / +2.761 ps at FF, wire 909,971 / 911,950 um,
+power 124.78 / 124.82 mW, 53,921 / 53,794 synthesized and 61,603 / 61,623 placed cells, IR drop
+2.51%: the same figures as R1. The own checks of both levels passed with the same lines as R1
+(utilization 49.0%, SLVT 14.8%, 16 chains shifted, four-state 9 passed, 20 of 64,433 instances
+touched, macros kept).
+
+What R2 does not show: ``lock`` was not applicable in both runs, since the clone had no locked
+files beside it (R1 compared them; CI on a clean clone compares them where they are beside it).
+The memory of the parts side by side was logged every 30 s but not analysed beyond the run
+ending without a crash.

@@ -31,7 +31,17 @@ both, with exit status 0 in **4 h 34 min 20 s** (16,460 s; run R1,
 views) took 4 h 27 min 40 s, of which the frozen level about 3 h 48 min and its detailed router
 3 h 03 min: over the 4 hours asked (below). Every figure of its two sign-off reports but the RTL
 simulation's run time equals that of the B10 and E2 runs in the table, and each report's record
-check passed 18 of 18 against [runs/signoff.csv](runs/signoff.csv). It ran on this machine only.
+check passed 18 of 18 against [runs/signoff.csv](runs/signoff.csv). A second machine repeated it with the same figures (run R2, below).
+
+**Second machine (run R2, commit dbc7bec).** Commit dbc7bec changes only the order of
+`make signoff`'s work: its independent parts run side by side (below, Use). `make release
+NUM_CORES=14` on a clean clone of it, empty HOME, alone on a second machine of the same kind,
+ended with exit status 0 in **3 h 37 min 38 s**; its `make signoff` part took about **3 h 32 min
+31 s**, within the 4 hours asked (router 2 h 40 min on this machine, 34.6 minutes from the
+router's end to the last check against about 64 in R1). SIGNOFF PASS rename and rename_eco with
+`--release`, record 18 of 18 each, own checks passed, and every figure equal to R1's
+([runs/release_1_0.rst](runs/release_1_0.rst)). `lock` was not applicable in that clone, which had
+no locked files beside it.
 
 How the two databases were built (records in [runs/backend_sixth_pass.rst](runs/backend_sixth_pass.rst)
 and [runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)):
@@ -90,7 +100,7 @@ checks on the same database. Release 1.0 (run R1, commit e5392fc, one clean-chec
 | Scan chains and shift | 16 chains | 16 of 343 to 344 flops, all shift (own) | the same |
 | Wire length | (reported) | 909,971 um | 911,950 um |
 | Instances touched by the ECO | at most 2% | — | 20 of 64,433 (0.03%), macros kept |
-| `make signoff` from a clean checkout | within 4 hours | both levels 4 h 27 min 40 s (R1, e5392fc): **missed**; frozen level about 3 h 48 min | (in the same run) |
+| `make signoff` from a clean checkout | within 4 hours | both levels 3 h 32 min 31 s (R2, dbc7bec, second machine): met; 4 h 27 min 40 s in R1 (e5392fc, serial make, first machine) | (in the same run) |
 
 The own clock report (`make clock-report`) gives each database's insertion delays; the frozen
 database's are in [doc/integration.rst](doc/integration.rst).
@@ -100,11 +110,11 @@ database's are in [doc/integration.rst](doc/integration.rst).
 Sign-off leaves nothing open on either database. What it and the project's own checks show as
 thin or unmeasured:
 
-- **`make signoff` takes 4 h 27 min 40 s from a clean checkout** (run R1), over the 4 hours
-  asked; `make release` with the views takes 4 h 34 min 20 s, and the frozen level alone about
-  3 h 48 min. The detailed router is 3 h 03 min of it, and its tail (below) 1 h 40 min. Shortening
-  it means routing the frozen design again, which would no longer be the signed-off database, so
-  it is left as it is and listed as a miss.
+- **`make signoff` time rests on the router.** Serial (R1, first machine) it took 4 h 27 min 40 s,
+  over the 4 hours asked; with its parts side by side (R2, dbc7bec, second machine) 3 h 32 min
+  31 s. The detailed router is 2 h 40 min to 3 h 03 min of it, and its tail (below) over 1.5
+  hours; the margin under 4 hours has been measured once, on one machine. Shortening the router
+  means routing the frozen design again, which would no longer be the signed-off database.
 - **Thin margins.** Hold is +6.2 ps at FF on the frozen database and +2.8 ps on the ECO'd one;
   the flow's hold repair at global route aims at 0 ps and detailed routing took 18 ps from it, so
   the next route should repair hold at global route with a margin. B10's route was kept, since
@@ -180,11 +190,12 @@ thin or unmeasured:
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-A clean clone of 8c9fc2c passed `.ci/run` with an empty HOME in 1,080 s (18 minutes; 6 passed,
-flow through placement 1,009 s, function 248 s and ECO copy 407 s beside it, then the early run
-and faults), alone on the machine after the release run. The landing before passed CI in 922 s.
-Earlier clean clones took 22 to 41 minutes, most of it placement in its routability mode and
-through detailed placement, so that the keep-out check is made on a legal placement. CI aims at 20 minutes.
+A clean clone of dbc7bec passed `.ci/run` with an empty HOME in 755 s (12 min 35 s; 6 passed,
+flow through placement 692 s, function 206 s and ECO copy 335 s beside it, then the early run
+41 s and faults 12 s), alone on a second machine of the same kind (15 cores, 47 GB), whose flow
+ran faster than the first's. On the first machine a clean clone of 8c9fc2c took 1,080 s (flow
+1,009 s), and earlier clean clones 22 to 41 minutes, most of it placement in its routability mode
+and through detailed placement, so that the keep-out check is made on a legal placement. CI aims at 20 minutes.
 
 ## Use
 
@@ -205,7 +216,11 @@ takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by
   `signoff run signoff/rename.toml` (every check, both modes, the SS, TT and FF corners) and
   `make own-checks` (the floorplan check on the final database, the clock report at both corners,
   the scan shift simulation on the final netlist and the four-state run), and then does the same
-  for the ECO with `make eco-signoff`. `make signoff-frozen` stops after the frozen level.
+  for the ECO. It is one make of up to four parts side by side: the ECO'd RTL is synthesized
+  beside the frozen level, and after the frozen level's final database the ECO layout and its
+  sign-off run take NUM_CORES less SIDE_CORES threads (default 4) while the frozen sign-off run
+  and then the own checks of both levels take SIDE_CORES. `make signoff-frozen` stops after the
+  frozen level.
   `SIGNOFF_FLAGS=--release` (or `--record`) is handed to both sign-off runs. `make release` is
   `make signoff SIGNOFF_FLAGS=--release` followed by the views of both levels.
 - `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, pin order, the
