@@ -18,9 +18,11 @@ define snapshot
 $(shell mkdir -p $(BACKEND_BUILD)/scripts && cp flow/scripts/$(1) $(BACKEND_BUILD)/scripts/$(1) && echo $(CURDIR)/$(BACKEND_BUILD)/scripts/$(1))
 endef
 
-.PHONY: scan-stitch backend-place cts route-global route eco finish gds backend clock-report scan-shift
+.PHONY: scan-stitch spares count-spares backend-place cts route-global route eco finish gds backend clock-report \
+	scan-shift
 
-scan-stitch: $(BACKEND_BUILD)/3_place_gp.odb
+scan-stitch: $(BACKEND_BUILD)/3_place_gp_stitched.odb
+spares: $(BACKEND_BUILD)/3_place_gp.odb
 backend-place: $(BACKEND_BUILD)/3_place.odb
 cts: $(BACKEND_BUILD)/4_cts.odb
 route-global: $(BACKEND_BUILD)/5_1_grt.odb
@@ -33,6 +35,7 @@ backend: gds
 # Stage keys
 # The flow's placement key is read, never remade here, because the flow's folder is not written.
 KEY_FILES_stitch = flow/scripts/scan_stitch.tcl
+KEY_FILES_spares = flow/scripts/spares.tcl
 KEY_FILES_backend_place = flow/scripts/place.tcl flow/constraints/rename.sdc
 KEY_FILES_cts = flow/scripts/cts.tcl flow/constraints/rename.sdc
 KEY_FILES_route_global = flow/scripts/route.tcl
@@ -44,7 +47,8 @@ KEY_SETTINGS_eco = $(ROUTE_END_ITER)
 KEY_FILES_finish = flow/scripts/finish.tcl
 
 $(BACKEND_STAMPS)/stitch.key: $(STAMPS)/place.key
-$(BACKEND_STAMPS)/backend_place.key: $(BACKEND_STAMPS)/stitch.key
+$(BACKEND_STAMPS)/spares.key: $(BACKEND_STAMPS)/stitch.key
+$(BACKEND_STAMPS)/backend_place.key: $(BACKEND_STAMPS)/spares.key
 $(BACKEND_STAMPS)/cts.key: $(BACKEND_STAMPS)/backend_place.key
 $(BACKEND_STAMPS)/route_global.key: $(BACKEND_STAMPS)/cts.key
 $(BACKEND_STAMPS)/route.key: $(BACKEND_STAMPS)/route_global.key
@@ -57,10 +61,19 @@ $(BACKEND_STAMPS)/%.key: FORCE
 	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$*: inputs changed"; fi
 
 # Scan chains on a copy of the global placement
-$(BACKEND_BUILD)/3_place_gp.odb: $(BACKEND_STAMPS)/stitch.key | $(FLOW_BUILD)/3_place_gp.odb
+$(BACKEND_BUILD)/3_place_gp_stitched.odb: $(BACKEND_STAMPS)/stitch.key | $(FLOW_BUILD)/3_place_gp.odb
 	@mkdir -p $(BACKEND_BUILD)
 	cp $(FLOW_BUILD)/3_place_gp.odb $(BACKEND_BUILD)/3_place_gp_unstitched.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,scan_stitch.tcl) RUN_LOG_NAME_STEM=3_scan_stitch
+
+# Spare cell groups, fixed in place after the chains are stitched
+$(BACKEND_BUILD)/3_place_gp.odb: $(BACKEND_STAMPS)/spares.key | $(BACKEND_BUILD)/3_place_gp_stitched.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,spares.tcl) RUN_LOG_NAME_STEM=3_spares
+
+# The spare count reads the spares stage's database unless SPARES_DB names another.
+SPARES_DB ?= $(CURDIR)/$(BACKEND_BUILD)/3_place_gp.odb
+count-spares:
+	SPARES_DB=$(SPARES_DB) openroad -exit -no_init $(CURDIR)/scripts/count_spares.tcl
 
 # Detailed placement, by the flow's own placement script
 $(BACKEND_BUILD)/3_place.odb: $(BACKEND_STAMPS)/backend_place.key | $(BACKEND_BUILD)/3_place_gp.odb
@@ -107,6 +120,18 @@ clock-report:
 		CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=slow
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast \
 		CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=fast
+
+# Power by group, from sign-off's power check of the final database. The cells are listed from the
+# same database, so the ECO'd level is given with BACKEND_BUILD=build/eco/backend and
+# POWER_GROUPS_FROM=build/signoff/rename_eco.
+POWER_GROUPS_FROM ?= build/signoff/rename
+POWER_GROUPS_DB ?= $(BACKEND_BUILD)/6_final.odb
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(BACKEND_BUILD)/reports
+	POWER_GROUPS_DB=$(POWER_GROUPS_DB) POWER_GROUPS_CELLS=$(BACKEND_BUILD)/reports/power_groups_cells.tsv \
+		openroad -no_init -exit scripts/power_groups.tcl
+	python3 scripts/power_groups.py $(POWER_GROUPS_FROM) $(BACKEND_BUILD)/reports/power_groups_cells.tsv
 
 scan-shift: $(BACKEND_BUILD)/6_final.odb
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/3_scan_chains.rpt

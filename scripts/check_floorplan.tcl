@@ -227,20 +227,24 @@ result [expr {[llength $problems] ? "FAIL" : "PASS"}] pin_sides \
     "$signal_ports ports on their planned edges, decode and dispatch in lane order"}]
 
 # Scan flops
+# The spare groups' flops (spare_<group>_flop) are kept out of the chains, with SE and SI tied off.
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-  if {[string match SDFH* [$master getName]]} {
-    lappend scan_flops $inst
-  } else {
+  if {![string match SDFH* [$master getName]]} {
     lappend plain $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
   }
 }
 result [expr {[llength $plain] || ![llength $scan_flops] ? "FAIL" : "PASS"}] scan_flops \
   [expr {[llength $plain] ? "[llength $plain] plain flops, first [[lindex $plain 0] getName]" : \
-    "[llength $scan_flops] flops, all scan flops"}]
+    "[llength $scan_flops] flops, all scan flops, and [llength $spare_flops] spare flops"}]
 
 # Scan enable reaches every scan flop through buffers or pairs of inverters
 proc driver_port {net} {
@@ -317,6 +321,9 @@ if {$stitched == 0} {
     set sinks [chain_sinks [$port getNet]]
     set length 0
     while {[llength $sinks] == 1 && [lindex $sinks 0 0] eq "flop" && $length <= [llength $scan_flops]} {
+      if {[lindex $sinks 0 1] in $spare_flops} {
+        lappend broken "chain $chain takes in [[lindex $sinks 0 1] getName]"
+      }
       incr length
       set sinks [chain_sinks [[[lindex $sinks 0 1] findITerm QN] getNet]]
     }

@@ -62,3 +62,13 @@ build = "openroad -exit -no_init tests/faults/move_decode_pin.tcl"
 command = "make check-floorplan"
 says = "FAIL pin_sides"
 needs = ["build/flow/3_place.odb"]
+
+# The back end's placed database has the chains and the spare groups, so this fault runs only in
+# full sign-off runs, where that database is built.
+[[fault]]
+name = "chain_flop_dropped"
+build = "openroad -exit -no_init tests/faults/drop_chain_flop.tcl"
+command = "make check-floorplan CHECK_DB='$(CURDIR)/build/backend/3_place.odb'"
+says = "FAIL scan_chains"
+needs = ["build/backend/3_place.odb"]
+release = true

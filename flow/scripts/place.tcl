@@ -31,12 +31,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Check that every endpoint is constrained
 # The SI pins stay open until the chains are stitched, so an open SI is the one endpoint allowed
-# to go unconstrained here.
+# to go unconstrained here. The spare flops' clock pins are tied low, so they are the only
+# registers allowed to have no clock.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [utl::redirectStringEnd]
 set setup_problems {}
 set open_scan_inputs 0
+set spare_clocks 0
+set unclocked 0
 foreach line [split $setup_report "\n"] {
   set item [string trim $line]
   if {$item eq "" || [regexp {unconstrained endpoints\.$} $item]} continue
@@ -45,8 +48,17 @@ foreach line [split $setup_report "\n"] {
     incr open_scan_inputs
     continue
   }
+  if {[regexp {^spare_\d+_flop/CLK$} $item]} {
+    incr spare_clocks
+    continue
+  }
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $item -> unclocked]} continue
   lappend setup_problems $item
 }
+if {$unclocked != $spare_clocks} {
+  lappend setup_problems "$unclocked unclocked register pins, $spare_clocks of them on spare flops"
+}
+puts "place: $spare_clocks spare flops with tied clock pins"
 puts "place: $open_scan_inputs open SI pins left unconstrained until the chains are stitched"
 if {[llength $setup_problems]} {
   puts [join $setup_problems "\n"]

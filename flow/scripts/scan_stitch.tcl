@@ -102,4 +102,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-write_db $::env(RESULTS_DIR)/3_place_gp.odb
+write_db $::env(RESULTS_DIR)/3_place_gp_stitched.odb
