@@ -133,8 +133,9 @@ power-groups:
 		openroad -no_init -exit scripts/power_groups.tcl
 	python3 scripts/power_groups.py $(POWER_GROUPS_FROM) $(BACKEND_BUILD)/reports/power_groups_cells.tsv
 
+# The tree stage orders each chain's flops by leaf, and writes the chains as they then stand.
 scan-shift: $(BACKEND_BUILD)/6_final.odb
-	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/3_scan_chains.rpt
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/reports/4_cts_scan_chains.rpt
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, since a second corner loaded would

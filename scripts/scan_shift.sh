@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 netlist="${1:-build/backend/6_final.v}"
-chains="${2:-build/backend/reports/3_scan_chains.rpt}"
+chains="${2:-build/backend/reports/4_cts_scan_chains.rpt}"
 out="${SCAN_SHIFT_DIR:-build/backend/scan_shift}"
 kit="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"

@@ -326,55 +326,207 @@ foreach group [clusters $free_leaves $gate_leaves $gate_span] {
 }
 puts "cts: $free_index free drivers, [llength $trunk_sinks] trunk sinks"
 
-# Build the trunk
-# The upper trunk_halvings levels split their sinks in two halves of equal count, and their
-# buffers stand midway between the two halves, so that both branches have the same length.
-# Further levels split in four, until each bottom buffer drives at most trunk_fanout sinks.
-set trunk_halvings 4
-set trunk_fanout 8
-set levels $trunk_halvings
-while {ceil([llength $trunk_sinks] / pow(2, $trunk_halvings) / pow(4, $levels - $trunk_halvings)) > $trunk_fanout} {
-  incr levels
-}
-incr levels
-set trunk_index 0
-proc build_trunk {sinks level} {
-  global trunk_index levels trunk_halvings
-  if {$level == 1} {
-    set loads $sinks
-  } else {
-    set parts [expr {$levels - $level < $trunk_halvings ? 2 : 4}]
-    set loads [lmap part [split_parts $sinks $parts] { build_trunk $part [expr {$level - 1}] }]
+# Reorder the scan chains by leaf
+# Each chain keeps its flops and its ends, but takes them leaf by leaf, so that a shift path mostly
+# joins two flops of one leaf buffer. Their clocks then share every stage, and the path needs no
+# hold cell. A buffer that placement put on a scan output is passed through, and then serves the
+# functional loads alone.
+proc chain_next {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
+      lappend found $inst
+    }
   }
-  set point [free_center $loads]
-  set buffer [add_buffer BUFx12f_ASAP7_75t_L clkbuf_trunk_${level}_$trunk_index $point]
-  incr trunk_index
-  drive [[$buffer findITerm Y] getNet] $loads
-  return [list {*}$point [$buffer findITerm A]]
+  return $found
 }
-set top [build_trunk $trunk_sinks $levels]
+proc reaches {net name} {
+  if {[$net getName] eq $name} { return 1 }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$buffer getMaster] getName]] &&
+        [[$buffer findITerm Y] getNet] ne "NULL" && [reaches [[$buffer findITerm Y] getNet] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc leaf_of {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  error "cts: [$inst getName] has no clock driver"
+}
+set chain_report [open $::env(REPORTS_DIR)/4_cts_scan_chains.rpt w]
+puts $chain_report "chain position flop x_um y_um"
+set joins_before 0
+set joins_after 0
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { return $iterm }
+  }
+  return NULL
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  # Find the chain's ends, past the port buffers
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[llength [chain_next $in_net]] == 0} {
+    set buffer [port_buffer $in_net]
+    if {$buffer eq "NULL"} { error "cts: scan_in\[$chain\] reaches no flop" }
+    set in_net [[[$buffer getInst] findITerm Y] getNet]
+  }
+  set flops {}
+  set net $in_net
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} { error "cts: chain $chain branches at [$net getName]" }
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+    if {$net eq "NULL"} { error "cts: chain $chain stops at [[lindex $next 0] getName]" }
+  }
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tail NULL
+  if {[$out_port getNet] eq $net} { set tail $out_port }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$buffer getMaster] getName]] &&
+        [reaches [[$buffer findITerm Y] getNet] [[$out_port getNet] getName]]} {
+      set tail $iterm
+    }
+  }
+  if {$tail eq "NULL"} { error "cts: chain $chain does not end at scan_out\[$chain\]" }
+
+  # Take the flops leaf by leaf
+  # The leaves' groups are walked like the chain as stitched: those whose centre lies in the lower
+  # half of the chain's band from west to east, then the rest from east to west, each group's
+  # flops in the direction of travel. The chain then never doubles back across its band.
+  set groups [dict create]
+  set ys {}
+  foreach flop $flops {
+    dict lappend groups [leaf_of $flop] $flop
+    lappend ys [lindex [pin_point [$flop findITerm CLK]] 1]
+  }
+  set middle [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set eastward {}
+  set westward {}
+  dict for {leaf members} $groups {
+    set xs [lmap flop $members { lindex [pin_point [$flop findITerm CLK]] 0 }]
+    set ys [lmap flop $members { lindex [pin_point [$flop findITerm CLK]] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    if {$y < $middle} {
+      lappend eastward [list $x $members]
+    } else {
+      lappend westward [list $x $members]
+    }
+  }
+  set reordered {}
+  foreach group [lsort -real -index 0 $eastward] {
+    set members [lmap flop [lindex $group 1] { list [lindex [pin_point [$flop findITerm CLK]] 0] $flop }]
+    foreach item [lsort -integer -index 0 $members] { lappend reordered [lindex $item 1] }
+  }
+  foreach group [lsort -real -decreasing -index 0 $westward] {
+    set members [lmap flop [lindex $group 1] { list [lindex [pin_point [$flop findITerm CLK]] 0] $flop }]
+    foreach item [lsort -integer -decreasing -index 0 $members] { lappend reordered [lindex $item 1] }
+  }
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    if {[leaf_of [lindex $flops $index]] ne [leaf_of [lindex $flops [expr {$index - 1}]]]} { incr joins_before }
+    if {[leaf_of [lindex $reordered $index]] ne [leaf_of [lindex $reordered [expr {$index - 1}]]]} { incr joins_after }
+  }
+
+  # Stitch them again
+  foreach flop $flops { [$flop findITerm SI] disconnect }
+  $tail disconnect
+  set net $in_net
+  set position 0
+  foreach flop $reordered {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    set box [$flop getBBox]
+    puts $chain_report [format "%d %d %s %.3f %.3f" $chain $position [$flop getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    incr position
+  }
+  $tail connect $net
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+close $chain_report
+puts "cts: scan chains reordered by leaf, shift paths between two leaves $joins_before before and $joins_after after, $removed buffers left without loads removed"
+
+# Build the trunk
+# The trunk is built from the bottom up. Each level groups the nodes of the level below by
+# location, at most trunk_fanout to a group and within that level's span (half perimeter, um),
+# and drives each group from one buffer at its centre, so that its wires stay short. Every sink
+# of the trunk lies exactly trunk_levels buffers below the root. In release 1.0 the trunk split
+# its sinks by count from the top, and bottom branches ran up to 120 um: the clock gates' inputs
+# spread over 78 ps at the tree stage.
+set trunk_fanout 6
+set trunk_spans {40.0 80.0 160.0 1000.0}
+set trunk_index 0
+set nodes $trunk_sinks
+set level 0
+while {[llength $nodes] > 1} {
+  incr level
+  set span [lindex $trunk_spans [expr {min($level, [llength $trunk_spans]) - 1}]]
+  set next {}
+  foreach group [clusters $nodes $trunk_fanout $span] {
+    set point [free_center $group]
+    set buffer [add_buffer BUFx12f_ASAP7_75t_L clkbuf_trunk_${level}_$trunk_index $point]
+    incr trunk_index
+    drive [[$buffer findITerm Y] getNet] $group
+    lappend next [list {*}$point [$buffer findITerm A]]
+  }
+  set nodes $next
+}
+set trunk_levels $level
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root [add_buffer BUFx16f_ASAP7_75t_L clkbuf_root \
   [free_center [list [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]]]
 [$root findITerm A] connect $root_net
-drive [[$root findITerm Y] getNet] [list $top]
-puts "cts: trunk of $levels levels, $trunk_index buffers"
+drive [[$root findITerm Y] getNet] $nodes
+puts "cts: trunk of $trunk_levels levels, $trunk_index buffers"
 global_connect
 
 # Legalize the tree
 detailed_placement
 set_propagated_clock [all_clocks]
+unset_timing_derate
 estimate_parasitics -placement
 
-# Trim the tree by cell size
-# Each level is evened out in turn, from the bottom of the trunk to the leaves: a driver whose
-# loads are reached more than trim_step ps after the level's mean moves one size up its ladder,
-# and one that is as early moves one size down. Sizes only change, so the branches keep their
-# stages and wires. Times are the late arrivals at the slow corner. Each level takes rounds until
-# none resizes, at most trim_rounds: in run B7 two rounds left the leaves spread from -27.5 to
-# +62.3 ps about their mean, and the macros' clock pins 25 ps late on average.
-set trim_step 4.0
-set trim_rounds 6
+# Balance the tree
+# The leaves and then the trunk's sinks (clock gates, free drivers and macro leaves) are first made
+# alike: each cell's own subtree delay, from its input to the mean arrival of its sinks (register
+# and macro clock pins), is brought to the median of its level. A cell more than balance_step ps
+# slow moves one size up its ladder, and one as fast moves one size down. A trunk sink that is
+# fast by more than pad_gap ps, or already at the bottom of its ladder, gets a pad buffer in front
+# of it: a macro leaf is one stage shallower than a clock gate and its leaf. The trunk is then
+# evened out level by level from the top, against the mean arrival of all register pins at the
+# level's start. A macro's clock is aimed macro_lead ps before its registers', which gives each
+# input of the macro that much hold against the 50 ps that its model asks. Times are late
+# arrivals at the slow corner without derates.
+set balance_step 3.0
+set balance_rounds 8
+set pad_gap 15.0
+set raise_limit 15.0
+set macro_lead 6.0
+set trunk_passes 2
+set pad_cell BUFx4_ASAP7_75t_L
 set ladders [dict create]
 foreach ladder {
   {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -383,68 +535,167 @@ foreach ladder {
   set cells [lmap cell $ladder { string cat $cell _ASAP7_75t_L }]
   foreach cell $cells { dict set ladders $cell $cells }
 }
-proc load_pins {inst} {
+proc tree_sinks {inst} {
   set pins {}
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[[$load getMaster] isBlock] || [string match SDFH* $master]} {
+      lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    } elseif {[regexp {^(BUF|ICG)} $master]} {
+      lappend pins {*}[tree_sinks $load]
+    }
   }
   return $pins
+}
+proc input_pin {inst} {
+  set master [[$inst getMaster] getName]
+  return [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
 }
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   return [expr {$sum / [llength $pins]}]
 }
-set trim_levels [dict create trunk {} gate {} leaf {}]
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc resize {inst step} {
+  global ladders
+  set master [[$inst getMaster] getName]
+  set ladder [dict get $ladders $master]
+  set index [expr {[lsearch $ladder $master] + $step}]
+  if {$index < 0 || $index >= [llength $ladder]} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
+  return 1
+}
+proc pad {inst} {
+  global pad_cell pads branch_input
+  set input [dict get $branch_input $inst]
+  set net [$input getNet]
+  set buffer [add_buffer $pad_cell clkbuf_pad_$pads [pin_point $input]]
+  [$buffer findITerm A] connect $net
+  $input disconnect
+  $input connect [[$buffer findITerm Y] getNet]
+  dict set branch_input $inst [$buffer findITerm A]
+  incr pads
+}
+set register_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend register_sinks [get_pins [$inst getName]/CLK]
+  }
+}
+set level_cells [dict create]
+set lead_of [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf_trunk_1_* $name]} {
-    dict lappend trim_levels trunk [list $inst [load_pins $inst]]
-  } elseif {[string match clkbuf_free_* $name] || [string match ICG* [[$inst getMaster] getName]]} {
-    dict lappend trim_levels gate [list $inst [load_pins $inst]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^clkbuf_trunk_(\d+)_} $name -> level]} {
+    dict lappend level_cells trunk_$level $inst
+  } elseif {[string match clkbuf_free_* $name] || [string match ICG* $master]} {
+    dict lappend level_cells gate $inst
   } elseif {[string match clkbuf_leaf_* $name]} {
-    dict lappend trim_levels leaf [list $inst [load_pins $inst]]
+    set macro_leaf 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro_leaf 1 }
+    }
+    dict lappend level_cells [expr {$macro_leaf ? "gate" : "leaf"}] $inst
+    if {$macro_leaf} { dict set lead_of $inst $macro_lead }
   }
 }
-set trim_schedule {}
-foreach level {trunk gate leaf} {
-  for {set round 1} {$round <= $trim_rounds} {incr round} {
-    lappend trim_schedule $level $round
+set sinks_of [dict create]
+set branch_input [dict create]
+dict for {level cells} $level_cells {
+  foreach inst $cells {
+    dict set sinks_of $inst [tree_sinks $inst]
+    dict set branch_input $inst [input_pin $inst]
   }
 }
-set settled {}
-foreach {level round} $trim_schedule {
-  if {$level in $settled} continue
-  set errors {}
-  set all {}
-  foreach driver [dict get $trim_levels $level] {
-    lassign $driver inst pins
-    lappend errors [mean_arrival $pins]
-    lappend all {*}$pins
-  }
-  set mean [mean_arrival $all]
-  set resized 0
-  set low 0.0
-  set high 0.0
-  foreach driver [dict get $trim_levels $level] arrival $errors {
-    set inst [lindex $driver 0]
-    set error [expr {$arrival - $mean}]
-    set low [expr {min($low, $error)}]
-    set high [expr {max($high, $error)}]
-    if {abs($error) <= $trim_step} continue
-    set ladder [dict get $ladders [[$inst getMaster] getName]]
-    set index [expr {[lsearch $ladder [[$inst getMaster] getName]] + ($error > 0 ? 1 : -1)}]
-    if {$index < 0 || $index >= [llength $ladder]} continue
-    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
-    incr resized
-  }
-  puts [format "cts: trim round %d, %s level: loads %+.1f to %+.1f ps about %.1f, %d resized" \
-    $round $level $low $high $mean $resized]
-  if {$resized == 0} {
-    lappend settled $level
+set pads 0
+
+# Even out the leaves and the trunk's sinks
+foreach level {leaf gate} {
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set delays [lmap inst [dict get $level_cells $level] {
+      set input [dict get $branch_input $inst]
+      expr {[mean_arrival [dict get $sinks_of $inst]] - \
+        [get_property [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] arrival_max_rise]}
+    }]
+    if {$round == 1} { set target [median $delays] }
+    set low 0.0
+    set high 0.0
+    set changed 0
+    foreach inst [dict get $level_cells $level] delay $delays {
+      set error [expr {$delay - $target + ([dict exists $lead_of $inst] ? [dict get $lead_of $inst] : 0.0)}]
+      set low [expr {min($low, $error)}]
+      set high [expr {max($high, $error)}]
+      if {abs($error) <= $balance_step} continue
+      if {$error > 0 && [resize $inst 1]} {
+        incr changed
+      } elseif {$error > 0 && $level eq "gate"} {
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+          set load [$iterm getInst]
+          if {![$iterm isOutputSignal] && [string match clkbuf_leaf_* [$load getName]]} { incr changed [resize $load 1] }
+        }
+      } elseif {$error > 0} {
+      } elseif {$level eq "gate" && $error < -$pad_gap} {
+        pad $inst
+        incr changed
+      } elseif {[resize $inst -1]} {
+        incr changed
+      } elseif {$level eq "gate"} {
+        pad $inst
+        incr changed
+      }
+    }
+    puts [format "cts: balance round %d, %s level: subtree delays %+.1f to %+.1f ps about %.1f, %d changed, %d pads" \
+      $round $level $low $high $target $changed $pads]
+    if {$changed == 0} break
+    estimate_parasitics -placement
   }
 }
+
+# Even out the trunk from the top
+# A branch that stays late at the top of its ladder raises the target, so that the others are
+# padded up to it rather than settling about a mean it cannot reach. The target never rises more
+# than raise_limit ps above the register pins' mean before the trunk is balanced, because each
+# raise delays every other branch.
+set ceiling [expr {[mean_arrival $register_sinks] + $raise_limit}]
+for {set pass 1} {$pass <= $trunk_passes} {incr pass} {
+  for {set level $trunk_levels} {$level >= 1} {incr level -1} {
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+      if {$round == 1} { set target [expr {min($ceiling, [mean_arrival $register_sinks])}] }
+      set low 0.0
+      set high 0.0
+      set changed 0
+      set arrivals [lmap inst [dict get $level_cells trunk_$level] { mean_arrival [dict get $sinks_of $inst] }]
+      foreach inst [dict get $level_cells trunk_$level] arrival $arrivals {
+        set error [expr {$arrival - $target}]
+        if {$error > $balance_step && ![resize $inst 1]} {
+          set target [expr {min($ceiling, max($target, $arrival - $balance_step))}]
+        } elseif {$error > $balance_step} {
+          incr changed
+        }
+      }
+      foreach inst [dict get $level_cells trunk_$level] arrival $arrivals {
+        set error [expr {$arrival - $target}]
+        set low [expr {min($low, $error)}]
+        set high [expr {max($high, $error)}]
+        if {$error >= -$balance_step} continue
+        if {$error < -$pad_gap || ![resize $inst -1]} { pad $inst }
+        incr changed
+      }
+      puts [format "cts: balance pass %d round %d, trunk level %d: sinks %+.1f to %+.1f ps about %.1f, %d changed, %d pads" \
+        $pass $round $level $low $high $target $changed $pads]
+      if {$changed == 0} break
+      estimate_parasitics -placement
+    }
+  }
+}
+puts [format "cts: register pins' mean arrival %.1f ps after balancing" [mean_arrival $register_sinks]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -511,7 +762,7 @@ foreach inst [$block getInsts] {
         dict lappend sink_pins macros [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
-  } elseif {[string match SDFH* [$master getName]]} {
+  } elseif {[string match SDFH* [$master getName]] && ![string match spare_* [$inst getName]]} {
     dict lappend sink_pins [expr {[gated_register $inst] ? "gated" : "free"}] [get_pins [$inst getName]/CLK]
   } elseif {[string match ICG* [$master getName]]} {
     dict lappend sink_pins gates [get_pins [$inst getName]/CLK]
