@@ -37,7 +37,7 @@ backend: gds
 KEY_FILES_stitch = flow/scripts/scan_stitch.tcl
 KEY_FILES_spares = flow/scripts/spares.tcl
 KEY_FILES_backend_place = flow/scripts/place.tcl flow/constraints/rename.sdc
-KEY_FILES_cts = flow/scripts/cts.tcl flow/constraints/rename.sdc
+KEY_FILES_cts = flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/constraints/rename.sdc
 KEY_FILES_route_global = flow/scripts/route.tcl
 KEY_FILES_route = flow/scripts/route.tcl
 KEY_SETTINGS_route = $(ROUTE_END_ITER)
@@ -81,7 +81,8 @@ $(BACKEND_BUILD)/3_place.odb: $(BACKEND_STAMPS)/backend_place.key | $(BACKEND_BU
 
 # Clock tree and repair at both corners
 $(BACKEND_BUILD)/4_cts.odb: $(BACKEND_STAMPS)/cts.key | $(BACKEND_BUILD)/3_place.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,cts.tcl) RUN_LOG_NAME_STEM=4_cts
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,cts.tcl) RUN_LOG_NAME_STEM=4_cts \
+		CLOCK_BALANCE_TCL=$(call snapshot,clock_balance.tcl)
 
 # Routing
 # The global step stops at 5_1_grt.odb, so that overflow and slack can be judged before the

@@ -67,6 +67,13 @@ R1 SO    d24b94a      sign-off      +9.4 / 0              +6.2 fast      0      
 R1E SO   d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     release_1_0
 R2 SO    d24b94a      sign-off      +9.4 / 0              +6.2 fast      0             pass     8,082     61,603        49.0%     release_1_0
 R2E SO   d24b94a+ECO  sign-off      +13.5 / 0             +2.8 fast      0             pass     8,084     61,623        49.0%     release_1_0
+B10R CTS d24b94a      clock tree    +11.2 / 0             +6.4 fast      not run       not run  not read  61,565        not read  release_1_1
+B10R GR  d24b94a      global route  +10.6 / 0             +1.3 fast      0             not run  not read  not read      not read  release_1_1
+C1 CTS   d24b94a      clock tree    +14.8 / 0             +9.0 fast      not run       not run  not read  61,725        not read  release_1_1
+C2 CTS   d24b94a      clock tree    +15.4 / 0             +9.0 fast      not run       not run  not read  60,387        not read  release_1_1
+C3 CTS   d24b94a      clock tree    +36.1 / 0             +11.2 fast     not run       not run  not read  60,451        not read  release_1_1
+C3 GR    d24b94a      global route  +17.7 / 0             +3.3 fast      0             not run  not read  not read      not read  release_1_1
+C3H GR   d24b94a      global route  +17.7 / 0             +10.0 fast     0             not run  not read  not read      not read  release_1_1
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -104,3 +111,7 @@ R1 SO and R1E SO rows are its ``--release`` sign-off runs of the frozen and the 
 figure of both reports but the RTL simulation's run time equals B10 SO's and E2 SO's. R2 is the same release
 run of commit dbc7bec (the same design; make signoff runs its independent parts side by side)
 on a second machine, 3 h 37 min 38 s, with the same figures.
+B10R is release 1.0 built again from cab2401 on another machine of the same kind, for release
+1.1's baseline; its tree stage equals B10's, and its global route and router passes differ
+slightly (release_1_1). C1 to C3 are release 1.1's tree stage on B10R's detailed placement, and
+C3 GR is release 1.0's global-route stage on C3's tree; C3H GR repairs hold to 10 ps there.

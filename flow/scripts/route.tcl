@@ -80,13 +80,16 @@ if {$step eq "global"} {
   set congested [end_incremental_route $reports/5_1_grt_congestion_design.rpt]
 
   # Repair setup, then hold
-  # The tree step repaired hold to 15 ps. Here hold is only brought back to zero, because each hold
-  # buffer takes several seconds with these parasitics, and chasing the margin took over ten minutes.
+  # The tree step repaired hold to 15 ps on placement's wire estimates. Here hold is repaired to
+  # 10 ps on the global routes, so that the move to detailed routing (18 ps on B10's worst path)
+  # starts from a margin. Each hold buffer takes several seconds with these parasitics.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 0 -verbose
+  set cells_before_hold [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 10 -verbose
+  puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
   set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement

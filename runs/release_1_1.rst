@@ -1,0 +1,145 @@
+==========================================
+Release 1.1, first pass (runs B10R, C1-C3)
+==========================================
+
+Release 1.1 rebuilds ``rename`` from the frozen RTL (d24b94a) with a clock tree that is balanced
+by construction, spare-cell groups, a router without a hot spot and fewer hold cells, power and
+area. This record gives the baseline, the new tree's trials at the tree stage and global route,
+and the spare groups. Nothing of release 1.1 has been routed in detail or signed off yet.
+
+Baseline: release 1.0 rebuilt (run B10R)
+========================================
+
+Release 1.0's databases do not survive from one machine to the next, so release 1.0 was built
+again on another machine of the same kind (15 cores, 47 GB) from a clone of cab2401, the same
+design and flow as e5392fc::
+
+    make gds NUM_CORES=14
+
+Its tree stage gave B10's figures exactly (4,809 hold cells, +11.2 ps setup at SS and +6.4 ps
+hold at FF at the stage's end). From global route on it differs slightly from B10: +10.6 / +1.3 ps
+at global route (B10 +7.0 / +1.4 ps), and the router's first passes left 28,131, 7,157, 5,958,
+176 and 70 markers (B10 28,447, 7,117, 6,140, 180 and 18). The cause was not traced. The
+baseline's final figures below are B10R's, not B10's.
+
+The tree stage, by level
+------------------------
+
+``scripts/clock_report.tcl`` on B10R's ``4_cts.odb`` (placement parasitics, SS, late arrivals
+without derates, ps)::
+
+  level             count   wire um     mean      min      max   spread  masters
+  root                  1      77.7     33.8     33.8     33.8      0.0  BUFx16f x 1
+  trunk 6               1     138.3     77.8     77.8     77.8      0.0  BUFx12f x 1
+  trunk 5               2     171.7    120.4    120.1    120.8      0.7  BUFx12f x 2
+  trunk 4               4     265.9    153.4    151.6    157.3      5.7  BUFx12f x 4
+  trunk 3               8     334.7    183.1    177.3    208.7     31.5  BUFx12f x 8
+  trunk 2              16     874.3    210.0    199.8    239.8     40.1  BUFx12f x 16
+  trunk 1              64    2206.5    251.8    236.6    292.2     55.6  BUFx4 .. BUFx24
+  clock gates         441    2848.9    280.0    259.4    348.9     89.5  ICGx2 x 305, ...
+  register leaves     617    7732.9    314.0    280.6    368.4     87.8  BUFx2 x 298, ...
+  register pins      5502         -    318.0    280.6    368.9     88.2  SDFHx1 x 5502
+
+The spread comes from the trunk. Its levels split their sinks in halves and quarters by count
+from the top, so that a branch's length follows where its half of the sinks lies: trunk 1's
+buffers drive nets of up to 122 um half perimeter, and the trunk's sinks (the clock gates' inputs)
+spread over 78 ps at the tree stage. The tree's trim then slowed the early branches at their
+leaves: 298 of the 617 register leaves are BUFx2, the smallest size, driving up to 20 flops,
+which also gives the tree its clock slew (87.3 ps at SS at global route, 56.8 ps at TT at sign-off
+on B10). The macros' clock pins range from 21 ps before to 66 ps after the mean of the registers
+that write and read them (the two even free-list ring macros 51 and 66 ps after).
+
+Where the hold cells come from
+------------------------------
+
+On B10R's tree before repair, at FF with placement parasitics, 4,674 endpoints have less hold
+slack than the tree stage's 15 ps margin, and repair gives each of them one HB4xp67 (4,807 of the
+4,809 hold cells):
+
+==================================  =========  ==================
+Endpoint class                      Endpoints  Mean hold slack
+==================================  =========  ==================
+scan inputs (SI)                    2,932      +6.9 ps
+data inputs, from input ports       about 509  about -20 ps
+data inputs, from registers         about 171
+macro data and address inputs       about 1,050  -28 to +1 ps
+==================================  =========  ==================
+
+So most hold cells do not repair a miss: they lift scan inputs that already hold by a few ps to the
+15 ps margin. A shift path between two flops of one leaf buffer holds by about 18 ps (clock to QN
+about 33 ps at FF, less 10 ps of uncertainty and 5 ps of SI hold), but one between two leaves
+adds their skew and the derates of the stages they do not share. The chains are stitched by place
+before the tree, so 3,488 of the 5,486 shift paths joined two different leaves.
+
+The new tree (runs C1 to C3)
+============================
+
+``flow/scripts/cts.tcl`` now builds the trunk from the bottom up: each level groups the level
+below by place, at most 6 to a group within 40, 80 and 160 um (half perimeter), so that every
+trunk sink lies 4 buffers below the root (6 in release 1.0). The balance
+(``flow/scripts/clock_balance.tcl``) first brings the leaves' and then the trunk sinks' own
+subtree delays to their level's median, by one size a round, with a pad buffer in front of a trunk
+sink that is more than 15 ps early; then it evens out the trunk from the top against the registers'
+mean, with pads on early branches and a target that may rise at most 15 ps for a branch that stays
+late at its largest size. The macros are aimed 6 ps before their registers. The scan chains keep
+their flops and ends but are taken leaf by leaf at the tree stage, which cut the shift paths
+between two leaves from 3,488 to 1,110.
+
+All trials start from B10R's detailed placement and run the tree stage on 4 threads:
+
+======  ==============================================  =========  =======  ======  =========  ======
+Run     Change                                          Registers  Mean     Pads    Hold       Setup
+                                                        (ps)       (ps)             cells      (ps)
+======  ==============================================  =========  =======  ======  =========  ======
+B10R    release 1.0                                     280.6-     318.0    0       4,809      +11.2
+                                                        368.9
+C1      bottom-up trunk, raise per level, 2 passes      about      346.4    226     4,723      +14.8
+                                                        324-380
+C2      C1 with chains by leaf (leaf groups in chain    about      326.7    141     3,399      +15.4
+        order), raise 25 ps                             298-360
+C3      chains walked east and west, raise 15 ps        283.1-     314.6    136     3,558      +36.1
+                                                        352.0
+======  ==============================================  =========  =======  ======  =========  ======
+
+Registers and mean are the register pins' late arrivals at SS without derates at the tree stage
+(C1's and C2's ranges read from the stage's derated summary, divided by 1.05). Setup is the stage's end at SS.
+C2's chains took each leaf's flops where their mean place in the old chain was, which doubled
+back across the chain's band: the long scan wires loaded the flops' QN and setup was -122.5 ps
+before repair. C3 walks the leaves' groups along the band as stitching does.
+
+C3 at global route (route.tcl as in release 1.0, placement of B10R): no overflow, wire
+1,042,768 um (B10R 1,034,257), setup +17.7 ps at SS and hold +3.3 ps at FF, and no hold buffer
+added. With hold repaired to 10 ps at global route instead of 0 (run C3H, the routing stage now
+on main), 16 endpoints took 17 hold cells, and the stage ended at +17.7 ps setup at SS and
++10.0 ps hold at FF: 3,575 hold cells in all. Its register arrivals on the global routes are 286.5 to 366.7 ps, mean 324.8 (B10R 287.8
+to 379.0, mean 329.5), and the largest register clock slew at SS 39.7 ps (B10R 87.3 ps).
+
+Trials that were dropped
+------------------------
+
+Sizing the tree again on the global routes of C3 (run C3G: the same balance with sizes alone,
+three rounds a level and one pass over the trunk, global-route parasitics, about a minute a round)
+raised the registers' mean from 324.8 to 336.1 ps, took setup at SS from +26.7 to +8.4 ps and hold
+at FF from +3.0 to -7.6 ps before repair. The global routes' parasitics move with each resize
+differently from placement's, and the stage then stopped in repair on an inconsistent parasitics
+state (EST-0104). The step was taken out of the routing stage.
+
+Moving each trunk buffer within 40 um toward its late branches, by an estimate of 0.3 ps per um of
+wire, did not narrow the late branches at trunk levels 1 to 3 (trial stopped after two levels).
+Aiming the leaves and trunk sinks at the 80th percentile of their level instead of the median,
+so that most cells would move down in size, gave 312 pads and trunk branches up to 95 ps late
+(stopped at trunk level 1).
+
+What C3 leaves
+--------------
+
+* The spread is 68.9 ps at the tree stage and 80.2 ps at global route, against the 40 ps asked.
+  The late branches are whole regions (the south middle, below the checkpoint macros and by the
+  log macros) whose trunk inputs arrive about 30 ps after the rest at trunk level 1: their
+  parents' wires are long, which no size undoes, and the 15 ps raise limit keeps the rest from
+  being padded up to them.
+* 3,366 endpoints still fall under the 15 ps margin at the tree stage: 1,949 scan inputs (mostly
+  the 1,110 shift paths between two leaves), 691 data inputs (about 500 from input ports) and
+  about 720 macro inputs.
+* The macros lie 22 ps before to 20 ps after their registers' mean (the int checkpoint macro and
+  queue macro 9 early, the even int ring macro late).

@@ -15,7 +15,19 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Both levels pass sign-off: `rename` (the frozen design, run B10 with its timing ECO) and
+**Release 1.1 is in progress, and main does not build a signed-off design.** Release 1.1 keeps
+the frozen RTL (d24b94a) and rebuilds the layout with a balanced clock tree, spare-cell groups
+and fewer hold cells ([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff` on main now
+runs release 1.1's back end (the spare groups, the new tree stage with the scan chains taken
+leaf by leaf, hold repaired to 10 ps at global route), which has been run to global route only. It has not been routed in detail or signed off, and the figures below are release 1.0's.
+To rebuild release 1.0, check out its commit and run its release:
+
+    git checkout e5392fc
+    make release NUM_CORES=14
+
+Release 1.1's targets and where they stand are in the table under Targets.
+
+**Release 1.0: both levels pass sign-off: `rename` (the frozen design, run B10 with its timing ECO) and
 `rename_eco` (the ECO for integer register 0 on it, run E2).** Each passed a recording run and a
 `--release` run of `signoff run` (release bars: nothing open, figures within 2% of
 [runs/signoff.csv](runs/signoff.csv)): SIGNOFF PASS rename, 30 passed, and SIGNOFF PASS
@@ -105,10 +117,53 @@ checks on the same database. Release 1.0 (run R1, commit e5392fc, one clean-chec
 The own clock report (`make clock-report`) gives each database's insertion delays; the frozen
 database's are in [doc/integration.rst](doc/integration.rst).
 
+### Release 1.1 targets
+
+Release 1.1 is measured against release 1.0 on the same measures. No level of release 1.1 has a
+routed database yet, so its column gives the best trial so far, with its run and stage
+([runs/release_1_1.rst](runs/release_1_1.rst)). Figures at the tree stage or global route are
+estimates from placement or global-route parasitics, not sign-off's.
+
+| Target (release 1.1) | Release 1.0 | Release 1.1 so far | State |
+|---|---|---|---|
+| Register clock arrivals at SS, no derates | 79.4 ps range (B10, final) | 68.9 ps at the tree stage, 80.2 ps at global route (C3) | open, 40 ps asked |
+| Mean insertion at SS, no derates | 299.7 ps (B10, final) | 314.6 ps at the tree stage, 324.8 at global route (C3; B10R 318.0 and 329.5 at the same stages) | open |
+| Each macro's clock pin from its registers' mean | -21 to +66 ps (B10R, tree stage) | -22 to +20 ps (C3, tree stage) | open, within 10 ps asked |
+| Clock slew at TT | 56.8 ps (B10) | 39.7 ps at SS at global route, largest register pin (C3) | open, 55 ps asked |
+| Hold at FF, both levels | +6.2 / +2.8 ps | not routed | open, +10 ps asked |
+| Hold cells | 4,809 | 3,575 (C3H: 3,558 at the tree stage, 17 at global route) | open, 1,500 asked |
+| Setup at SS | +9.4 ps | +17.7 ps at global route (C3) | open, +9.4 ps asked |
+| Power at TT | 124.78 mW | not routed | open, 118.5 mW asked |
+| Placed cells less taps, fillers and spares | 61,603 | 60,451 at the tree stage (C3) | open, 58,300 asked |
+| Spare groups within 25 um of every core point | none | 54 groups; 24.45 um over every point with a row within 21 um, 38.2 um over the middle macro block, which has no rows | open (see Open items) |
+| Router ends by itself within ten passes | 33 passes (B10) | not routed | open |
+| `make signoff`, both levels | 3 h 32 min 31 s (R2) | not run | open, 3 hours asked |
+| ECO: coupling added to any clock net | 3.8 fF (E2) | not run | open, 1 fF asked |
+
 ## Open items and known weaknesses
 
-Sign-off leaves nothing open on either database. What it and the project's own checks show as
-thin or unmeasured:
+Release 1.1, from its trials so far ([runs/release_1_1.rst](runs/release_1_1.rst)):
+
+- **The tree's spread.** The new tree narrows the registers' arrivals at the tree stage from 88.2
+  to 68.9 ps, but regions whose trunk wires run long (the south middle, by the log macros) stay
+  about 30 ps late, since no cell size undoes a wire and a larger raise of the target would pad
+  and delay every other branch. The routes widen the spread again (80.2 ps at global route in
+  C3). Sizing the tree again on the global routes raised its mean by 11 ps and cost 18 ps of setup
+  (C3G), so it was dropped.
+- **Hold cells.** Most of release 1.0's hold cells lifted scan inputs that already held by a few
+  ps to the tree stage's 15 ps margin. Taking the chains leaf by leaf removes two thirds of the
+  shift paths between leaves, but 3,366 endpoints still fall under the margin in C3 (1,949 scan
+  inputs, about 500 data inputs from input ports, about 720 macro inputs).
+- **Spare reach.** The rows stop short of the middle macro block (the checkpoint and free-list
+  macros, about x 75 to 145 um, y 57 to 113 um), and a point there lies up to 34.8 um from the
+  nearest row, so no group on a row can come within 25 um of it. The groups come within 24.45 um
+  of every point that has a row within 21 um, and within 38.2 um of every point of the core.
+  `scripts/count_spares.tcl` holds each point to 25 um, or to its nearest row's distance plus
+  4 um where no row lies within 21 um, and prints both figures. Rows in the 8 um channel between
+  the checkpoint and free-list macros would be cut to under the 12 um that the floorplan keeps.
+
+Release 1.0: sign-off leaves nothing open on either database. What it and the project's own
+checks show as thin or unmeasured:
 
 - **`make signoff` time rests on the router.** Serial (R1, first machine) it took 4 h 27 min 40 s,
   over the 4 hours asked; with its parts side by side (R2, dbc7bec, second machine) 3 h 32 min
@@ -205,7 +260,7 @@ The test command is `make ci` (run by `.ci/run`). `make place` builds the flow t
 `NUM_CORES` sets the thread count (default 8).
 
 The back end (`flow/backend.mk`, not in CI) goes on in `build/backend/` (another folder with
-`BACKEND_BUILD=...`): `make scan-stitch backend-place cts route-global route eco finish gds`.
+`BACKEND_BUILD=...`): `make scan-stitch spares backend-place cts route-global route eco finish gds`.
 Each stage runs a copy of its script taken when it starts. `ROUTE_END_ITER=N` stops the detailed
 router (in the routing and ECO stages) after its pass N, counted from 0, and keeps a database that
 may not be clean. B6 and B7 were built with `ROUTE_END_ITER=0`, their ECO stages stopped by hand
@@ -232,7 +287,11 @@ takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by
   `make eco-layout` (the script on the routed database in `ZERO_DEST_IN`, written to
   `ZERO_DEST_OUT`, by default `build/backend` and `build/eco/backend`), `make eco-count`,
   `make eco-finish eco-gds eco-views` and `make eco-signoff`.
-- `make clock-report` and `make scan-shift` can be run alone on the final database.
+- `make clock-report` and `make scan-shift` can be run alone on the final database. The clock
+  report also gives the tree by level and each macro's clock against the registers that write and
+  read it. `make count-spares` counts the spare groups and their reach (`SPARES_DB`, by default the
+  spares stage's database), and `make power-groups` splits a sign-off run's power by group
+  (`POWER_GROUPS_FROM`, by default build/signoff/rename, with the cells of `POWER_GROUPS_DB`).
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, the
