@@ -124,6 +124,12 @@ at FF from +3.0 to -7.6 ps before repair. The global routes' parasitics move wit
 differently from placement's, and the stage then stopped in repair on an inconsistent parasitics
 state (EST-0104). The step was taken out of the routing stage.
 
+An H-tree over the core's box for the trunk's upper levels (run C4: the sinks grouped by place
+within 40 um as in C3, then an H-tree of four halvings whose buffers stand at their boxes'
+centres, or the nearest free point) evened its upper four levels to within 10 ps, but took the
+trunk from 4 to 6 levels, and the two levels below it still left branches 30 ps late: register
+arrivals 309.8 to 382.7 ps (72.9 ps), mean 344.7 ps, at the tree stage before repair.
+
 Moving each trunk buffer within 40 um toward its late branches, by an estimate of 0.3 ps per um of
 wire, did not narrow the late branches at trunk levels 1 to 3 (trial stopped after two levels).
 Aiming the leaves and trunk sinks at the 80th percentile of their level instead of the median,
