@@ -74,6 +74,8 @@ C2 CTS   d24b94a      clock tree    +15.4 / 0             +9.0 fast      not run
 C3 CTS   d24b94a      clock tree    +36.1 / 0             +11.2 fast     not run       not run  not read  60,451        not read  release_1_1
 C3 GR    d24b94a      global route  +17.7 / 0             +3.3 fast      0             not run  not read  not read      not read  release_1_1
 C3H GR   d24b94a      global route  +17.7 / 0             +10.0 fast     0             not run  not read  not read      not read  release_1_1
+M1 CTS   d24b94a      clock tree    +33.9 / 0             +11.5 fast     not run       not run  not read  not read      not read  release_1_1
+M1 GR    d24b94a      global route  +17.4 / 0             +10.0 fast     0             not run  not read  61,090        49.1%     release_1_1
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -114,4 +116,6 @@ on a second machine, 3 h 37 min 38 s, with the same figures.
 B10R is release 1.0 built again from cab2401 on another machine of the same kind, for release
 1.1's baseline; its tree stage equals B10's, and its global route and router passes differ
 slightly (release_1_1). C1 to C3 are release 1.1's tree stage on B10R's detailed placement, and
-C3 GR is release 1.0's global-route stage on C3's tree; C3H GR repairs hold to 10 ps there.
+C3 GR is release 1.0's global-route stage on C3's tree; C3H GR repairs hold to 10 ps there. M1
+is main's whole back end to global route, spare groups included; its cell count is the floorplan
+check's (taps, fillers and macros aside), of which 594 are spare cells.

@@ -114,6 +114,26 @@ on main), 16 endpoints took 17 hold cells, and the stage ended at +17.7 ps setup
 +10.0 ps hold at FF: 3,575 hold cells in all. Its register arrivals on the global routes are 286.5 to 366.7 ps, mean 324.8 (B10R 287.8
 to 379.0, mean 329.5), and the largest register clock slew at SS 39.7 ps (B10R 87.3 ps).
 
+Main's back end to global route (run M1)
+========================================
+
+``make route-global NUM_CORES=8`` on main (commit 683e402), from B10R's synthesis, floorplan and
+supply grid: the flow's global placement again (the placement script changed), scan stitching,
+the spare groups, detailed placement, the tree stage and global route. The tree stage gave C3's
+figures within a few ps with the spares in (register arrivals 305.6 to 370.0 ps derated, 3,560
+hold cells, +33.9 ps setup at SS), and global route ended with no overflow, 1,045,377 um of wire,
+16 more hold cells, +17.4 ps setup at SS and +10.0 ps hold at FF. The own checks on its
+``5_1_grt.odb``::
+
+    PASS utilization            49.1% (13783 of 28061 um2, cells, taps and macros over the L)
+    PASS scan_chains            16 chains of 343 to 344 flops from scan_in to scan_out
+    PASS slvt_share             14.9% (9077 of 61090 cells)
+    PASS area         63.0 um2 of spares, 0.78% of 8057.1 um2 in the other standard cells (limit 1.5%)
+    count_spares: largest distance 24.45 um at (104.66, 78.16) um where rows allow 25.0 um
+    count_spares: largest distance 38.20 um at (110.16, 111.66) um where the nearest row is 34.83 um away
+
+Every other floorplan check passed too. M1 was not routed in detail.
+
 Trials that were dropped
 ------------------------
 

@@ -130,11 +130,11 @@ estimates from placement or global-route parasitics, not sign-off's.
 | Mean insertion at SS, no derates | 299.7 ps (B10, final) | 314.6 ps at the tree stage, 324.8 at global route (C3; B10R 318.0 and 329.5 at the same stages) | open |
 | Each macro's clock pin from its registers' mean | -21 to +66 ps (B10R, tree stage) | -22 to +20 ps (C3, tree stage) | open, within 10 ps asked |
 | Clock slew at TT | 56.8 ps (B10) | 39.7 ps at SS at global route, largest register pin (C3) | open, 55 ps asked |
-| Hold at FF, both levels | +6.2 / +2.8 ps | not routed | open, +10 ps asked |
-| Hold cells | 4,809 | 3,575 (C3H: 3,558 at the tree stage, 17 at global route) | open, 1,500 asked |
-| Setup at SS | +9.4 ps | +17.7 ps at global route (C3) | open, +9.4 ps asked |
+| Hold at FF, both levels | +6.2 / +2.8 ps | +10.0 ps at global route (M1), not routed | open, +10 ps asked |
+| Hold cells | 4,809 | 3,576 (M1: 3,560 at the tree stage, 16 at global route) | open, 1,500 asked |
+| Setup at SS | +9.4 ps | +17.4 ps at global route (M1) | open, +9.4 ps asked |
 | Power at TT | 124.78 mW | not routed | open, 118.5 mW asked |
-| Placed cells less taps, fillers and spares | 61,603 | 60,451 at the tree stage (C3) | open, 58,300 asked |
+| Placed cells less taps, fillers and spares | 61,603 | 60,496 at global route (M1) | open, 58,300 asked |
 | Spare groups within 25 um of every core point | none | 54 groups; 24.45 um over every point with a row within 21 um, 38.2 um over the middle macro block, which has no rows | open (see Open items) |
 | Router ends by itself within ten passes | 33 passes (B10) | not routed | open |
 | `make signoff`, both levels | 3 h 32 min 31 s (R2) | not run | open, 3 hours asked |
