@@ -241,7 +241,11 @@ checks show as thin or unmeasured:
 - `signoff run --early` on the placed database: lock, placement taps, sdc, constrained and
   exceptions pass. Then the recorded faults on the placed database: a queue macro turned R90 and a
   decode pin moved to the west edge make the floorplan check fail, and reset removed from the map's
-  clock-gate enables makes the four-state run fail.
+  clock-gate enables makes the four-state run fail. A third fault takes a functional flop out of
+  its chain in the back end's placed database and must make the floorplan check fail. It runs
+  only in `--release` sign-off runs, because CI builds no back end. Its build and command were run
+  by hand on a copy of such a database, where the check failed with
+  `FAIL scan_chains 5501 of 5502 SI pins connected`; sign-off has not run it yet.
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
