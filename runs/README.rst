@@ -76,6 +76,8 @@ C3 GR    d24b94a      global route  +17.7 / 0             +3.3 fast      0      
 C3H GR   d24b94a      global route  +17.7 / 0             +10.0 fast     0             not run  not read  not read      not read  release_1_1
 M1 CTS   d24b94a      clock tree    +33.9 / 0             +11.5 fast     not run       not run  not read  not read      not read  release_1_1
 M1 GR    d24b94a      global route  +17.4 / 0             +10.0 fast     0             not run  not read  61,090        49.1%     release_1_1
+M2 CTS   d24b94a      clock tree    +33.9 / 0             +6.6 fast      not run       not run  not read  not read      not read  release_1_1
+M2 GR    d24b94a      global route  +16.5 / 0             +10.0 fast     0             not run  not read  59,479        48.5%     release_1_1
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -118,4 +120,5 @@ B10R is release 1.0 built again from cab2401 on another machine of the same kind
 slightly (release_1_1). C1 to C3 are release 1.1's tree stage on B10R's detailed placement, and
 C3 GR is release 1.0's global-route stage on C3's tree; C3H GR repairs hold to 10 ps there. M1
 is main's whole back end to global route, spare groups included; its cell count is the floorplan
-check's (taps, fillers and macros aside), of which 594 are spare cells.
+check's (taps, fillers and macros aside), of which 594 are spare cells. M2 is M1 with hold
+repaired to 10 ps at the tree stage.

@@ -134,6 +134,23 @@ hold cells, +33.9 ps setup at SS), and global route ended with no overflow, 1,04
 
 Every other floorplan check passed too. M1 was not routed in detail.
 
+Hold repaired to 10 ps at the tree stage (run M2)
+-------------------------------------------------
+
+M1's tree stage still repaired hold to 15 ps on placement parasitics, and global route then to
+10 ps on its routes. Run M2 is M1's detailed placement through the tree stage and global route
+with the tree stage's margin at 10 ps, as the flow on main now has it::
+
+    run   hold cells, tree stage   at global route   setup SS / hold FF at global route   cells
+    M1    3,560                    16                +17.4 / +10.0 ps                     60,496
+    M2    1,894                    74                +16.5 / +10.0 ps                     58,885
+
+Cells are the floorplan check's count less the 594 spare cells. M2 has no overflow and
+1,035,302 um of wire at global route, and its own checks pass (utilization 48.5%, SLVT 15.3%,
+16 chains of 343 to 344 flops). How much hold the move to detailed routing takes from these
+margins has not been measured on release 1.1's tree: B10 lost 18 ps on its worst path, from the
+late even ring macro and a coupled trunk net.
+
 Trials that were dropped
 ------------------------
 

@@ -607,14 +607,16 @@ estimate_parasitics -placement
 report_corners cts_after_design_repair
 
 # Repair setup, then hold
-# Hold is repaired to 15 ps, which covers the gap between the flow's and sign-off's extraction.
+# Hold is repaired to 10 ps here and again to 10 ps on the global routes. At 15 ps here most hold
+# cells went to scan inputs that already held by a few ps (3,576 hold cells in run M1, 1,968 at
+# 10 ps in run M2, both ending at +10.0 ps at FF on the global routes).
 # The kit's hold buffers (HB1xp67 to HB4xp67) are freed for hold repair alone: they give several
 # times a BUFx2's delay for its area.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $hold_cells
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
 set_dont_use $hold_cells
 report_corners cts_after_repair

@@ -80,7 +80,7 @@ if {$step eq "global"} {
   set congested [end_incremental_route $reports/5_1_grt_congestion_design.rpt]
 
   # Repair setup, then hold
-  # The tree step repaired hold to 15 ps on placement's wire estimates. Here hold is repaired to
+  # The tree step repaired hold to 10 ps on placement's wire estimates. Here hold is repaired to
   # 10 ps on the global routes, so that the move to detailed routing (18 ps on B10's worst path)
   # starts from a margin. Each hold buffer takes several seconds with these parasitics.
   estimate_parasitics -global_routing

@@ -19,7 +19,8 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 the frozen RTL (d24b94a) and rebuilds the layout with a balanced clock tree, spare-cell groups
 and fewer hold cells ([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff` on main now
 runs release 1.1's back end (the spare groups, the new tree stage with the scan chains taken
-leaf by leaf, hold repaired to 10 ps at global route), which has been run to global route only. It has not been routed in detail or signed off, and the figures below are release 1.0's.
+leaf by leaf, hold repaired to 10 ps at the tree stage and at global route), which has been run
+to global route only. It has not been routed in detail or signed off, and the figures below are release 1.0's.
 To rebuild release 1.0, check out its commit and run its release:
 
     git checkout e5392fc
@@ -130,11 +131,11 @@ estimates from placement or global-route parasitics, not sign-off's.
 | Mean insertion at SS, no derates | 299.7 ps (B10, final) | 314.6 ps at the tree stage, 324.8 at global route (C3; B10R 318.0 and 329.5 at the same stages) | open |
 | Each macro's clock pin from its registers' mean | -21 to +66 ps (B10R, tree stage) | -22 to +20 ps (C3, tree stage) | open, within 10 ps asked |
 | Clock slew at TT | 56.8 ps (B10) | 39.7 ps at SS at global route, largest register pin (C3) | open, 55 ps asked |
-| Hold at FF, both levels | +6.2 / +2.8 ps | +10.0 ps at global route (M1), not routed | open, +10 ps asked |
-| Hold cells | 4,809 | 3,576 (M1: 3,560 at the tree stage, 16 at global route) | open, 1,500 asked |
-| Setup at SS | +9.4 ps | +17.4 ps at global route (M1) | open, +9.4 ps asked |
+| Hold at FF, both levels | +6.2 / +2.8 ps | +10.0 ps at global route (M2), not routed | open, +10 ps asked |
+| Hold cells | 4,809 | 1,968 (M2: 1,894 at the tree stage, 74 at global route) | open, 1,500 asked |
+| Setup at SS | +9.4 ps | +16.5 ps at global route (M2) | open, +9.4 ps asked |
 | Power at TT | 124.78 mW | not routed | open, 118.5 mW asked |
-| Placed cells less taps, fillers and spares | 61,603 | 60,496 at global route (M1) | open, 58,300 asked |
+| Placed cells less taps, fillers and spares | 61,603 | 58,885 at global route (M2) | open, 58,300 asked |
 | Spare groups within 25 um of every core point | none | 54 groups; 24.45 um over every point with a row within 21 um, 38.2 um over the middle macro block, which has no rows | open (see Open items) |
 | Router ends by itself within ten passes | 33 passes (B10) | not routed | open |
 | `make signoff`, both levels | 3 h 32 min 31 s (R2) | not run | open, 3 hours asked |
@@ -153,7 +154,9 @@ Release 1.1, from its trials so far ([runs/release_1_1.rst](runs/release_1_1.rst
 - **Hold cells.** Most of release 1.0's hold cells lifted scan inputs that already held by a few
   ps to the tree stage's 15 ps margin. Taking the chains leaf by leaf removes two thirds of the
   shift paths between leaves, but 3,366 endpoints still fall under the margin in C3 (1,949 scan
-  inputs, about 500 data inputs from input ports, about 720 macro inputs).
+  inputs, about 500 data inputs from input ports, about 720 macro inputs). Repairing to 10 ps at
+  the tree stage as well as at global route (M2) gives 1,968 hold cells; how much hold detailed
+  routing then takes has not been measured.
 - **Spare reach.** The rows stop short of the middle macro block (the checkpoint and free-list
   macros, about x 75 to 145 um, y 57 to 113 um), and a point there lies up to 34.8 um from the
   nearest row, so no group on a row can come within 25 um of it. The groups come within 24.45 um
