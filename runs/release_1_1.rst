@@ -19,8 +19,15 @@ design and flow as e5392fc::
 Its tree stage gave B10's figures exactly (4,809 hold cells, +11.2 ps setup at SS and +6.4 ps
 hold at FF at the stage's end). From global route on it differs slightly from B10: +10.6 / +1.3 ps
 at global route (B10 +7.0 / +1.4 ps), and the router's first passes left 28,131, 7,157, 5,958,
-176 and 70 markers (B10 28,447, 7,117, 6,140, 180 and 18). The cause was not traced. The
-baseline's final figures below are B10R's, not B10's.
+176 and 70 markers (B10 28,447, 7,117, 6,140, 180 and 18). The cause was not traced.
+
+The router took 23.6, 36.9, 24.4, 12.0 and 1.7 minutes for passes 0 to 4 on 14 threads, at a
+lower priority than the trials beside it. All 70 markers after pass 4 were M6 spacing between
+VDD and signal nets at x 137.2 um, y 16 to 18 um, the spot over log macro 0 that B10's tail
+circled. Pass 5 was still at its first fifth 1 h 50 min later, and the route was stopped after
+3 h 26 min to free the machine. B10R therefore has no final database, and the baseline's power
+by group and the final tree by level were not measured; they remain to be taken from a routed
+release 1.0.
 
 The tree stage, by level
 ------------------------
