@@ -20,8 +20,8 @@ the frozen RTL (d24b94a) and rebuilds the layout with a balanced clock tree, spa
 and fewer hold cells ([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff` on main now
 runs release 1.1's back end (the spare groups, the new tree stage with the scan chains taken
 leaf by leaf, hold repaired to 10 ps at the tree stage and at global route), which has been run
-to global route only. It has not been routed in detail or signed off, and the figures below are release 1.0's.
-To rebuild release 1.0, check out its commit and run its release:
+to global route only. It has not been routed in detail or signed off, and the figures below are
+release 1.0's. To rebuild release 1.0, check out its commit and run its release:
 
     git checkout e5392fc
     make release NUM_CORES=14
