@@ -158,6 +158,30 @@ Cells are the floorplan check's count less the 594 spare cells. M2 has no overfl
 margins has not been measured on release 1.1's tree: B10 lost 18 ps on its worst path, from the
 late even ring macro and a coupled trunk net.
 
+M2 in detail
+------------
+
+``make route NUM_CORES=14`` was started on M2's global route with no hot-spot change in the grid.
+Its first two passes left 29,256 and 7,303 markers (B10R 28,131 and 7,157), so the new tree, the
+pads and the spare groups route about as release 1.0 did. The route was stopped with the rest of
+the machine's work after pass 1 and leaves no database.
+
+The router's hot spot on a window (run W0)
+------------------------------------------
+
+``scripts/window_route.tcl`` keeps the cells and nets of a window of a global-routed database
+(pins where nets cross its edge) and routes it in detail, with a marker table per pass by layer
+and place. On B10R's global route, a 41 by 40 um window around log macro 0's pin edge (x 120.8 to
+161.9 um, y 0 to 40.5 um; 3,121 cells, 3,922 nets) on 4 threads reproduces the tail::
+
+  window_route: pass  3:     97 markers (report 97), at the spot 31; by layer: M6 75, M5 6, M7 10, M2 5, V5 1; by place: over log0 89, rows 5, window edge 3
+  window_route: pass  8:     55 markers (report 55), at the spot 26; by layer: M6 52, M7 3; by place: over log0 52, window edge 3
+  window_route: pass 13:     48 markers (report 48), at the spot 24; by layer: M6 45, M7 3; by place: over log0 45, window edge 3
+
+From pass 3 on nearly every marker lies on M6 over log macro 0, as in B10's route. The first
+changes to the macros' grid tried on this window had not lowered its markers when this record was
+written; the fix is still open.
+
 Trials that were dropped
 ------------------------
 
