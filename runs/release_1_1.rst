@@ -178,9 +178,22 @@ and place. On B10R's global route, a 41 by 40 um window around log macro 0's pin
   window_route: pass  8:     55 markers (report 55), at the spot 26; by layer: M6 52, M7 3; by place: over log0 52, window edge 3
   window_route: pass 13:     48 markers (report 48), at the spot 24; by layer: M6 45, M7 3; by place: over log0 45, window edge 3
 
-From pass 3 on nearly every marker lies on M6 over log macro 0, as in B10's route. The first
-changes to the macros' grid tried on this window had not lowered its markers when this record was
-written; the fix is still open.
+From pass 3 on nearly every marker lies on M6 over log macro 0, as in B10's route. The markers
+lie against the M5-to-M8 stacks' landings in all six strap columns over the macro, not only at the
+pin edge. Each landing row closes 2 to 3 of the 8.4 M6 tracks in every 0.54 um, so a wire across
+the macro finds about 44% of M6 open, while the global router, which does not count the landings,
+fills 77% of M6's tracks over log macro 0 (44% and less over logs 1 to 4), most of it the write and
+read data of logs 1 to 3. The pins (all planar M4 access) and the density in front of them (no
+rows within 12 um) are not the cause, and a grid mirrored for the mirrored macros still left 57
+markers after pass 9.
+
+A grid with the macros' M5 straps 0.216 um wide (3 cuts on V5 and V6, 6 on V7) and stacks only on
+every second M8 strap of each net (one landing row in 0.54 um) routed the same window, on global
+routes made again on that grid, to no marker after pass 4 (1,507, 184, 118, 1, 0 markers; the
+current grid's control run left 38 after pass 12). An estimate with analyze_power_grid gave the
+same worst drop and a 20 to 37% lower drop at the macros; the bump sources do not change. This
+grid is not on main: it changes the placement that CI runs and has not been through CI, a whole
+route or sign-off's DRC, LVS and IR checks.
 
 Trials that were dropped
 ------------------------

@@ -52,9 +52,10 @@ puts [format "window_route: log macro 0 at x %.3f to %.3f um, y %.3f to %.3f um,
   [$log_macro getOrient] [um $pin_edge]]
 
 # Set the window
-# WINDOW_BOX gives it in um as x0 y0 x1 y1. By default it is a 40 um square centred 4 um east of
-# the middle of log macro 0's pin edge, in its pin channel, and held on the die. Either is widened
-# to whole gcells of the global route, so that every guide is cut at a gcell edge.
+# WINDOW_BOX gives it in um as x0 y0 x1 y1. By default it is a 40 um square held on the die, its
+# centre level with the middle of log macro 0 and 4 um east of the macro's pin edge, in the pin
+# channel. Either is widened to whole gcells of the global route, so that every guide is cut at a
+# gcell edge.
 set die [$block getDieArea]
 if {[info exists ::env(WINDOW_BOX)] && $::env(WINDOW_BOX) ne ""} {
   if {[llength $::env(WINDOW_BOX)] != 4} {
@@ -549,11 +550,21 @@ set router_log [utl::teeStringEnd]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Read the router's count after each pass
+# The router may skip a pass number, so each count is tied to the pass that the log last started.
 set counts {}
-foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} $router_log] {
-  lappend counts $count
+set pass ""
+foreach line [split $router_log "\n"] {
+  if {[regexp {Start (\d+)(st|nd|rd|th) .*iteration} $line -> started]} {
+    set pass $started
+  } elseif {[regexp {Number of violations = (\d+)} $line -> count]} {
+    if {$pass eq ""} {
+      error "window_route: a marker count came before any pass started"
+    }
+    dict set counts $pass $count
+    set pass ""
+  }
 }
-if {[llength $counts] == 0} {
+if {[dict size $counts] == 0} {
   error "window_route: the router reported no marker count"
 }
 
@@ -632,9 +643,12 @@ say [format "window x %.3f to %.3f um, y %.3f to %.3f um; %d nets, %d cells, %d 
   [um $x0] [um $x1] [um $y0] [um $y1] [dict size $kept_nets] $kept_cells $pinned $end_iter $threads]
 
 # The router writes no report after pass 0, so that pass has its count alone.
-set passes [llength $counts]
-say [format "pass  0: %6d markers (the router writes no report after pass 0)" [lindex $counts 0]]
-for {set pass 1} {$pass < $passes} {incr pass} {
+set passes [dict keys $counts]
+foreach pass $passes {
+  if {$pass == 0} {
+    say [format "pass  0: %6d markers (the router writes no report after pass 0)" [dict get $counts 0]]
+    continue
+  }
   set markers [read_markers $report-$pass.rpt]
   set layers {}
   set places {}
@@ -649,18 +663,22 @@ for {set pass 1} {$pass < $passes} {incr pass} {
   set by_place [join [lmap {place count} [lsort -stride 2 -index 1 -integer -decreasing $places] \
     {format "%s %d" $place $count}] ", "]
   say [format "pass %2d: %6d markers (report %d), at the spot %d; by layer: %s; by place: %s" \
-    $pass [lindex $counts $pass] [llength $markers] $spot $by_layer $by_place]
+    $pass [dict get $counts $pass] [llength $markers] $spot $by_layer $by_place]
 }
 
 # Say how the router ended
-set last [lindex $counts end]
+set last_pass [lindex $passes end]
+set last [dict get $counts $last_pass]
+set ran [llength $passes]
 if {$last == 0} {
-  say [format "the router ended by itself after pass %d with no marker, %.1f minutes" [expr {$passes - 1}] $minutes]
-} elseif {$passes - 1 >= $end_iter} {
-  say [format "the router stopped at the cap after pass %d with %d markers, %.1f minutes" \
-    [expr {$passes - 1}] $last $minutes]
+  say [format "the router ended by itself after pass %d (%d passes run) with no marker, %.1f minutes" \
+    $last_pass $ran $minutes]
+} elseif {$last_pass >= $end_iter} {
+  say [format "the router stopped at the cap after pass %d (%d passes run) with %d markers, %.1f minutes" \
+    $last_pass $ran $last $minutes]
 } else {
-  say [format "the router ended after pass %d with %d markers, %.1f minutes" [expr {$passes - 1}] $last $minutes]
+  say [format "the router ended after pass %d (%d passes run) with %d markers, %.1f minutes" \
+    $last_pass $ran $last $minutes]
 }
 
 # List the markers left at the end

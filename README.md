@@ -158,9 +158,11 @@ Release 1.1, from its trials so far ([runs/release_1_1.rst](runs/release_1_1.rst
   the tree stage as well as at global route (M2) gives 1,968 hold cells; how much hold detailed
   routing then takes has not been measured.
 - **Router hot spot.** A window of B10R's global route around log macro 0 reproduces the tail
-  (48 M6 markers over the macro after 13 passes, run W0, `scripts/window_route.tcl`). No change
-  to the macros' grid that removes them has been found yet, so release 1.1's route would still
-  circle there.
+  (48 M6 markers over the macro after 13 passes, run W0, `scripts/window_route.tcl`). The
+  macros' stack landings close M6 tracks that the global router counts as free. A grid with wider
+  macro straps and half the stacks routed the window to no marker after pass 4, but it is not on
+  main yet (not through CI, a whole route or sign-off), so release 1.1's route would still circle
+  there.
 - **Spare reach.** The rows stop short of the middle macro block (the checkpoint and free-list
   macros, about x 75 to 145 um, y 57 to 113 um), and a point there lies up to 34.8 um from the
   nearest row, so no group on a row can come within 25 um of it. The groups come within 24.45 um
