@@ -111,7 +111,7 @@
        audit_registers(0);
      endtask
  
-@@ -2009,6 +2048,208 @@
+@@ -2190,6 +2229,208 @@
        end
      endtask
  
@@ -320,7 +320,7 @@
    endclass
  
    rename_tests tests = new();
-@@ -2024,9 +2265,6 @@
+@@ -2205,9 +2446,6 @@
      if (random_state == 0) begin
        random_state = 1;
      end
@@ -330,9 +330,9 @@
      $display("rename_tb: test %s seed %0d period %0.3f ns", test_name, seed_value, period_ns);
      case (test_name)
        "workload": tests.test_workload();
-@@ -2039,6 +2277,7 @@
-       "reset": tests.test_reset();
+@@ -2221,6 +2459,7 @@
        "regport": tests.test_regport();
+       "counter_reset": tests.test_counter_reset();
        "random": tests.test_random();
 +      "zero_dest": tests.test_zero_dest();
        default: fail($sformatf("unknown test '%s'", test_name));

@@ -41,6 +41,7 @@ module rename_register_port (
   logic [31:0] selected;
   logic        data_clk;
   logic [5:0]  events_q;
+  logic        reset_late_q;
   logic [6:0]  events;
   logic [6:0]  clear;
   logic [31:0] counter [7];
@@ -121,11 +122,19 @@ module rename_register_port (
   // Register the event conditions
   // Every counter lags its condition by one edge. The decode stall arrives a cycle
   // late already, so registering the others keeps all counters in step.
+  // No condition of a cycle in which reset is high is counted: the registered
+  // conditions are cleared at every edge that samples reset high, and the decode
+  // stall, registered from the ports without reset, is masked for the edge after.
   always_ff @(posedge clk) begin
-    events_q <= {recovery_hold, stall_downstream, stall_inflight, stall_fp_tags, stall_int_tags, dispatch_take};
+    if (reset) begin
+      events_q <= '0;
+    end else begin
+      events_q <= {recovery_hold, stall_downstream, stall_inflight, stall_fp_tags, stall_int_tags, dispatch_take};
+    end
+    reset_late_q <= reset;
   end
 
-  assign events = {events_q[5], decode_stall, events_q[4:0]};
+  assign events = {events_q[5], decode_stall & ~reset_late_q, events_q[4:0]};
 
   // Count events, clear on write
   for (genvar index = 0; index < 7; index++) begin : counter_bank

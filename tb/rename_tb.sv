@@ -1958,6 +1958,187 @@ module rename_tb;
       audit_registers(0);
     endtask
 
+    // Come to rest with decode idle and the register port free
+    task settle();
+      stream_settings();
+      decode_mode = 0;
+      wait_quiet();
+      while (register_busy || register_queue.size() > 0) begin
+        tick();
+      end
+    endtask
+
+    function void check_reset_span(longint rise, longint fall, int cycles);
+      if (reset_rise_edge != rise || reset_fall_edge != fall || fall != rise + cycles) begin
+        fail($sformatf("bench: core_rst sampled high from edge %0d and low at edge %0d, planned for %0d cycles", rise,
+                       fall, cycles));
+      end
+    endfunction
+
+    // Decode valid in the cycle that ends at X only
+    // That cycle comes before the first counted one, so the stall counter must read zero.
+    task stall_at_reset_end(int cycles);
+      decode_group_t group;
+      longint        rise;
+      longint        fall;
+      settle();
+      $display("rename_tb: counter_reset: %0d-cycle reset, decode valid only in the cycle ending at X", cycles);
+      reset_intent = 1;
+      tick();
+      rise = edge_now;
+      run_ticks(cycles - 1);
+
+      // Present lane 0 for one cycle and withdraw it
+      reset_intent = 0;
+      group = blank_group();
+      group.lane_valid[0] = 1'b1;
+      decode_current = group;
+      decode_holding = 1;
+      tick();
+      fall = edge_now;
+      decode_holding = 0;
+      check_reset_span(rise, fall, cycles);
+
+      read_at(8'h2D, fall + 16, '0);
+      read_at(8'h2E, fall + 19, '0);
+      while (register_busy) begin
+        tick();
+      end
+    endtask
+
+    // Decode valid from the cycle after R until the group is taken at X+16
+    // decode_ready is low up to the cycle ending at X+15 and counting starts with the cycle after X, so a read
+    // sampled at X+16 sees 15 stall cycles whatever the length of the reset.
+    task stall_through_fill(int cycles);
+      longint rise;
+      longint fall;
+      settle();
+      $display("rename_tb: counter_reset: %0d-cycle reset, decode valid through the reset and the ring fill", cycles);
+      reset_intent = 1;
+      tick();
+      rise = edge_now;
+
+      // Present a group from the next cycle on
+      decode_mode = 1;
+      decode_script.push_back(make_group());
+      run_ticks(cycles - 1);
+      reset_intent = 0;
+      tick();
+      fall = edge_now;
+      check_reset_span(rise, fall, cycles);
+
+      read_at(8'h2D, fall + 16, 32'd15);
+      if (first_accept_after_reset != fall + 16) begin
+        fail($sformatf("bench: group held through the ring fill taken at edge %0d, expected %0d",
+                       first_accept_after_reset, fall + 16));
+      end
+      read_at(8'h2E, fall + 19, '0);
+      while (register_busy) begin
+        tick();
+      end
+      decode_mode = 0;
+    endtask
+
+    // Reset sampled at F1 of a flush, so the recovery is abandoned at F2 and never counted
+    task recovery_under_reset(int cycles);
+      longint flush_edge;
+      longint rise;
+      longint fall;
+      settle();
+      branch_every_group = 1;
+      decode_mode = 2;
+      wait_dispatches(12);
+
+      // Stop decode before the flush, so no group waits through the reset
+      decode_mode = 0;
+      while (decode_holding) begin
+        tick();
+      end
+      flush_now(youngest_group(), 3);
+      flush_edge = edge_now;
+      $display("rename_tb: counter_reset: %0d-cycle reset from F1 of the flush at edge %0d", cycles, flush_edge);
+      reset_intent = 1;
+      tick();
+      rise = edge_now;
+      run_ticks(cycles - 1);
+      reset_intent = 0;
+      tick();
+      fall = edge_now;
+      check_reset_span(rise, fall, cycles);
+      if (rise != flush_edge + 1) begin
+        fail($sformatf("bench: reset sampled at edge %0d, not at F1 of the flush at edge %0d", rise, flush_edge));
+      end
+
+      read_at(8'h2E, fall + 16, '0);
+      read_at(8'h2D, fall + 19, '0);
+      while (register_busy) begin
+        tick();
+      end
+    endtask
+
+    // R0 stalled for one reason when a one-cycle reset arrives
+    // The stall is seen in the cycle after R, before the reset reaches R0, and must not be counted.
+    task stall_under_reset(logic [7:0] address);
+      longint rise;
+      longint fall;
+      settle();
+      branch_percent = 0;
+      case (address)
+        8'h29, 8'h2A: begin
+          retire_mode = Hold;
+          class_mode = 0;
+          fp_percent = address == 8'h2A ? 100 : 0;
+          destination_percent = 100;
+        end
+        8'h2B: begin
+          retire_mode = Hold;
+          destination_percent = 0;
+        end
+        default: credit_mode = Hold;
+      endcase
+      decode_mode = 2;
+      run_ticks(100);
+      if (seen_decode_ready !== 1'b0) begin
+        fail($sformatf("bench: decode_ready still high, so R0 may not be stalled for counter 0x%h", address));
+      end
+
+      // Withdraw decode and reset for one cycle
+      $display("rename_tb: counter_reset: 1-cycle reset with R0 stalled for counter 0x%h", address);
+      decode_mode = 0;
+      decode_holding = 0;
+      reset_intent = 1;
+      tick();
+      rise = edge_now;
+      reset_intent = 0;
+      tick();
+      fall = edge_now;
+      check_reset_span(rise, fall, 1);
+      retire_mode = Prompt;
+      credit_mode = Prompt;
+
+      read_at(address, fall + 16, '0);
+      read_at(8'h2D, fall + 19, '0);
+      while (register_busy) begin
+        tick();
+      end
+    endtask
+
+    // Counters after resets of one and three cycles
+    task test_counter_reset();
+      int lengths [2] = '{1, 3};
+      start_run();
+      foreach (lengths[i]) begin
+        stall_at_reset_end(lengths[i]);
+        stall_through_fill(lengths[i]);
+        recovery_under_reset(lengths[i]);
+      end
+      for (int address = 8'h29; address <= 8'h2C; address++) begin
+        stall_under_reset(8'(address));
+      end
+      settle();
+      audit_registers(0);
+    endtask
+
     function void random_settings();
       int choice;
       lane_percent = random_below(4) == 0 ? 100 : 20 + random_below(81);
@@ -2036,8 +2217,12 @@ module rename_tb;
       "credit": tests.test_credit();
       "queue_full": tests.test_queue_full();
       "inflight": tests.test_inflight();
-      "reset": tests.test_reset();
+      "reset": begin
+        tests.test_reset();
+        tests.test_counter_reset();
+      end
       "regport": tests.test_regport();
+      "counter_reset": tests.test_counter_reset();
       "random": tests.test_random();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
