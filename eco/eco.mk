@@ -112,6 +112,8 @@ eco-own-checks: $(ZERO_DEST_OUT)/6_final.odb
 		CHECK_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb NUM_CORES=$(CHECK_CORES)
 	$(MAKE) --no-print-directory clock-report BACKEND_BUILD=$(ZERO_DEST_OUT) \
 		CLOCK_REPORT_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb NUM_CORES=$(CHECK_CORES)
+	$(MAKE) --no-print-directory scan-enable-timing BACKEND_BUILD=$(ZERO_DEST_OUT) \
+		SCAN_ENABLE_DB=$(CURDIR)/$(ZERO_DEST_OUT)/6_final.odb NUM_CORES=$(CHECK_CORES)
 	SCAN_SHIFT_DIR=$(ECO_BUILD)/scan_shift FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh \
 		$(ZERO_DEST_OUT)/6_final.v $(ZERO_DEST_IN)/reports/4_cts_scan_chains.rpt
 	$(MAKE) --no-print-directory eco-count COUNT_DB=$(ZERO_DEST_OUT)/6_final.odb

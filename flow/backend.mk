@@ -122,6 +122,16 @@ clock-report:
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast \
 		CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=fast
 
+# Scan enable timing in shift, a corner a session: setup and hold at every scan flop's SE pin and
+# every clock gate's test enable
+SCAN_ENABLE_DB ?= $(CURDIR)/$(BACKEND_BUILD)/6_final.odb
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	for corner in slow typ fast; do \
+	  $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_timing.tcl RUN_LOG_NAME_STEM=scan_enable_$$corner \
+	    SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_CORNER=$$corner || exit 1; \
+	done
+
 # Power by group, from sign-off's power check of the final database. The cells are listed from the
 # same database, so the ECO'd level is given with BACKEND_BUILD=build/eco/backend and
 # POWER_GROUPS_FROM=build/signoff/rename_eco.
@@ -237,6 +247,7 @@ own-checks: $(BACKEND_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CURDIR)/$(BACKEND_BUILD)/6_final.odb \
 		NUM_CORES=$(CHECK_CORES)
 	$(MAKE) --no-print-directory clock-report NUM_CORES=$(CHECK_CORES)
+	$(MAKE) --no-print-directory scan-enable-timing NUM_CORES=$(CHECK_CORES)
 	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(CHECK_CORES)
 	bash scripts/fourstate.sh
 

@@ -13,19 +13,22 @@ set libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 foreach lib [concat $::env($libs) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
+source $::env(SET_RC_TCL)
+
+# Load parasitics
+# A routed database is read with its extracted SPEF, before the constraints as sign-off reads them.
+# A placed one gets estimated wires, which need the clock defined first.
+set spef [file join [file dirname $database] 6_final_$corner.spef]
+set routed [expr {[string match *6_final* $database] && [file exists $spef]}]
+if {$routed} {
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+}
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
-
-# Load parasitics
-# A routed database is read with its extracted SPEF, a placed one with estimated wires.
-set spef [file join [file dirname $database] 6_final_$corner.spef]
-if {[string match *6_final* $database] && [file exists $spef]} {
-  read_spef $spef
-  set parasitics "extracted ($spef)"
-} else {
+if {!$routed} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"

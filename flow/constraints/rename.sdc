@@ -21,12 +21,12 @@ set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Scan enable
-if {$constraint_mode eq "func"} {
-  # Hold scan_en low in func, so that every scan flop captures through D and every clock gate follows its enable.
+# scan_en is held low in func, so that every scan flop captures through D and every clock gate
+# follows its enable. In shift it is timed as an input with its budget, since it switches between
+# the last shift edge and the capture edge. The flow's repair sessions set rename_scan_en_free and
+# time it in func as well, so that hold at the SE and test-enable pins is repaired there.
+if {$constraint_mode eq "func" && !([info exists ::rename_scan_en_free] && $::rename_scan_en_free)} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Hold scan_en high in shift, so that the chains are timed through SI and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port drive and load

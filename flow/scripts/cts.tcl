@@ -17,7 +17,10 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
+# scan_en is timed as a free input, so that hold at the SE and test-enable pins, which sign-off
+# times in shift, is repaired here too.
 set ::SIGNOFF_MODE func
+set ::rename_scan_en_free 1
 read_sdc $::env(SDC_FILE)
 
 # Set wire parasitics
@@ -596,12 +599,10 @@ arrival_summary "macro clock pins" [dict get $sink_pins macros]
 # Repair slew and capacitance
 # The scan flops may now grow to x2 to x4: the x1 flop could not drive the map entries' read
 # fanout within the slew limit (72 misses near 390 ps in the first pass). The scan enable tree
-# built by placement is repaired with its case analysis lifted for this step alone, because
-# repair_design skips a constant net (16 misses up to 722 ps in the first pass).
+# built by placement is repaired here, where scan_en has no case analysis, because repair_design
+# skips a constant net (16 misses up to 722 ps in the first pass).
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-unset_case_analysis [get_ports scan_en]
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 report_corners cts_after_design_repair

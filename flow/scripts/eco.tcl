@@ -22,16 +22,13 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 proc report_corners {stage} {
-  set worst {}
+  set setups {}
+  set holds {}
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
@@ -39,9 +36,10 @@ proc report_corners {stage} {
     puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
       $setup [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
       $hold [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-    lappend worst $setup $hold
+    lappend setups $setup
+    lappend holds $hold
   }
-  return [tcl::mathfunc::min {*}$worst]
+  return [list [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]]
 }
 
 # Read the routed wires' parasitics
@@ -58,7 +56,17 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-set worst [report_corners eco_start]
+
+# Read the constraints
+# The port budgets follow the register nearest the mean clock arrival, so the SDC is read once the
+# extracted wires are in, as sign-off reads it. scan_en is timed as a free input, so that hold at
+# the SE and test-enable pins, which sign-off times in shift, is repaired here too.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+set ::rename_scan_en_free 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_corners eco_start
 
 # Margins
 # Sign-off extracts the layout itself. The ECO repairs to 5 ps of setup and 5 ps of hold, which
@@ -263,12 +271,12 @@ foreach phase {data clock} {
   puts "eco: $swaps($phase) swaps on $phase paths"
 }
 close $swap_report
-set worst [report_corners eco_after_swaps]
+lassign [report_corners eco_after_swaps] worst_setup worst_hold
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 
-if {$worst >= 0 && $slew_misses == 0 && $cap_misses == 0 && \
-    $route_markers == 0} {
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $slew_misses == 0 && \
+    $cap_misses == 0 && $route_markers == 0} {
   puts "eco: nothing left to repair by buffering or routing"
   write_db $::env(RESULTS_DIR)/5_3_eco.odb
   exit
@@ -297,13 +305,10 @@ foreach inst [$block getInsts] {
 
 # Repair
 # The fillers are taken out so that new cells find room, and put back after routing. Slew and
-# capacitance come first (the scan enable tree with its case analysis lifted), then setup, then
-# hold with the kit's hold buffers freed.
+# capacitance come first, then setup, then hold with the kit's hold buffers freed.
 remove_fillers
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $hold_cells

@@ -29,8 +29,6 @@ foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -183,6 +181,8 @@ if {$step eq "detailed"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   report_corners zero_dest_end
   for {set lane 0} {$lane < $lanes} {incr lane} {
     trace_cone $lane [$block findNet [db_name "core.stage1.queue_dest_valid\[$lane\]"]]
@@ -224,7 +224,8 @@ set pins [endpoint_pins]
 # The finish stage's SPEF beside the database is read for each corner. It is not extracted again
 # here, for the same reason as in the detailed step. The touched nets have no extraction until they
 # are routed in detail, so the edit is judged on global-route estimates before and after it, and
-# the difference is added to the extracted slack.
+# the difference is added to the extracted slack. The SDC is read after the SPEF, because its port
+# budgets follow the register nearest the mean clock arrival, which moves with the wires.
 foreach corner {slow fast} {
   set spef [file dirname $::env(ZERO_DEST_DB)]/6_final_$corner.spef
   if {![file exists $spef]} {
@@ -232,6 +233,8 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_corners zero_dest_start
 set slack_start [endpoint_slack $pins]
 report_endpoints zero_dest_start $slack_start

@@ -13,10 +13,6 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
 # Rename instances that share a net's name
@@ -55,6 +51,14 @@ foreach corner {slow fast} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
+
+# Read the constraints
+# The port budgets follow the register nearest the mean clock arrival, so the SDC is read once the
+# extracted wires are in, as sign-off reads it.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report timing at both corners
 foreach corner {slow fast} {

@@ -23,11 +23,6 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -61,20 +56,43 @@ if {$step eq "global"} {
   foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+
+  # Derate M6 over the macros
+  # The macro grid's stacks from M5 to M8 land on M6 every 0.54 um in each strap column, so a wire
+  # across a macro finds about 44% of the M6 tracks open. The global router does not count the
+  # landings, and filled 77% of M6 over log macro 0, where the detailed router then stalled on M6
+  # spacing markers (runs/release_1_1.rst). Over each macro M6 is given 45% of its tracks.
+  set derated 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] \
+      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] \
+      [ord::dbu_to_microns [$box yMax]]] -layer M6 -adjustment 0.55
+    incr derated
+  }
+  puts "route: M6 derated over $derated macros"
   # The derated capacity can leave overflow, which is reported and judged before detailed routing
   # rather than stopping the stage.
   global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
+
+  # Read the constraints
+  # The port budgets follow the register nearest the mean clock arrival, so the SDC is read once the
+  # global routes' parasitics are in. scan_en is timed as a free input, so that hold at the SE and
+  # test-enable pins, which sign-off times in shift, is repaired here too.
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built 1
+  set ::rename_scan_en_free 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   report_corners grt_before_repair
 
   # Repair slew and capacitance
-  # As in the tree step, the scan flops may grow and the scan enable tree is repaired with its
-  # case analysis lifted for this step alone.
+  # As in the tree step, the scan flops may grow.
   unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-  unset_case_analysis [get_ports scan_en]
   repair_design -verbose -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
   set congested [end_incremental_route $reports/5_1_grt_congestion_design.rpt]

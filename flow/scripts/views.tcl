@@ -13,12 +13,15 @@ if {$::env(VIEWS_STEP) eq "timing"} {
   foreach lib [concat $::env($libs) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
   }
+  # Read the wires before the constraints
+  # The port budgets follow the register nearest the mean clock arrival, which sign-off finds on
+  # the extracted wires.
+  read_spef $::env(VIEWS_SPEF)
   set ::env(RENAME_VIEWS) 1
   set ::SIGNOFF_MODE $::env(VIEWS_MODE)
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  read_spef $::env(VIEWS_SPEF)
 
   # Write the shift mode's SDC alone
   # The timing models are of the functional mode. The shift mode's constraints, with every figure
