@@ -134,10 +134,14 @@ The design is full scan with 16 chains. Connect ``scan_in[i]`` and
 ``scan_out[i]`` to chain *i* of the core's scan network, and drive ``scan_en``
 high for shift and low for capture and functional operation. ``scan_en`` opens
 every clock gate of the block. Shift at up to 100 MHz, with 5 ns budgets on
-every scan port. The chains are of equal length within one flop (343 or 344
-of the 5,502 scan flops each, in run B10; the chain report of the back end,
-``reports/3_scan_chains.rpt``, lists each chain's flops in order) and are
-stitched after placement, so their order comes with the scan-inserted netlist.
+every scan port. ``scan_en`` is timed in the ``shift`` constraints with its
+budget at every scan flop and clock gate, so you can switch it between the last
+shift edge and the capture edge within that budget. The chains are of equal
+length within one flop (343 or 344 of the 5,503 scan flops each) and are
+stitched after placement, then again leaf by leaf at the clock tree stage, so
+their order comes with the scan-inserted netlist. The tree stage's chain report,
+``reports/4_cts_scan_chains.rpt`` in the back end's folder, lists each chain's
+flops in the order of the delivered netlist.
 The ECO for integer register 0 adds no flop and keeps these chains. The kit's scan flop has only an inverting
 output, so a chain may invert from input to output. Take the parity of each
 chain from that netlist.

@@ -170,7 +170,8 @@ from the clock edge to the pin. That figure is the Inside column.
 
 The block has 1,387 signal pins. In ``shift`` mode the clock period is 10 ns
 and every input and output has a budget of 5,000 ps, which leaves 4,960 ps
-inside. In ``func`` mode ``scan_en`` is held low. Outputs are specified with a
+inside. This includes ``scan_en``, which is timed in ``shift`` at every scan
+flop and clock gate. In ``func`` mode ``scan_en`` is held low. Outputs are specified with a
 load of 10 fF, and inputs are driven by a BUFx2_ASAP7_75t_L.
 
 ``decode_ready`` is a flop ANDed with NOT ``reset_decode_q``.
@@ -237,7 +238,8 @@ A group is handed over at an edge where ``decode_valid`` and ``decode_ready``
 were both high in the cycle before it. That edge is E0 of the group. The block
 looks at ``decode_valid``, ``decode_lane_valid`` and ``decode_uop`` only at such
 edges, so you may change or withdraw a group while ``decode_ready`` is low. A
-group whose lane valid bits are all zero is taken and dropped.
+group whose lane valid bits are all zero is taken and dropped. It is dropped at
+the decode input register and never enters the queue.
 
 ``decode_ready`` is a registered output. It never lets the queue overflow, and it
 is high in the cycle after an edge after which the decode input register and the
@@ -303,7 +305,10 @@ decode handed over at F0 or earlier. ``dispatch_valid`` is low in the cycle
 after F0, so nothing is taken at F1. Decode may hand over the first
 correct-path group from F1 on. With that group waiting at decode, dispatch takes
 it at F8 at the latest, and at F7 when decode handed it over at F1 and the tags
-read at F3 already cover its destinations. It is numbered g+1. The full
+read at F3 already cover its destinations. Both bounds hold while the credit
+count is nonzero, fewer than 31 groups are in flight and each ring holds at
+least ten tags beyond the restored head. Otherwise the group waits as in normal
+operation. It is numbered g+1. The full
 sequence is in the Seacoast-REN register rename specification, section Flush recovery.
 
 Register port
@@ -434,7 +439,7 @@ which is sampled at X+16 at the earliest.
      - RO
      - 0x20, reached by X+4
    * - 0x14
-     - Integer tags waiting in staging
+     - Integer tags waiting in staging (0 to 17)
      - RO
      - 0
    * - 0x18 to 0x1C
@@ -475,7 +480,8 @@ which is sampled at X+16 at the earliest.
      - RO/WC
      - 0
    * - 0x2C
-     - Counter of cycles in which R0 holds because S1 cannot advance
+     - Counter of cycles in which R0 holds a group while S1 and DO hold groups
+       and the credit count is zero
      - RO/WC
      - 0
    * - 0x2D
@@ -483,8 +489,9 @@ which is sampled at X+16 at the earliest.
      - RO/WC
      - counts the ring fill if decode presents a group during it
    * - 0x2E
-     - Counter of cycles in which recovery holds R0, the cycles after F1, F2
-       and F3 of a flush that runs to completion
+     - Counter of cycles in which recovery holds R0, which are the cycles after
+       F1, F2 and F3 of each flush, also of one that a later flush cancels. A
+       cycle counts once.
      - RO/WC
      - 0
 
@@ -524,7 +531,7 @@ Flush during recovery
 ---------------------
 
 The new flush cancels every remaining step of the recovery in progress and
-starts again from its own F1. A flush sampled at F1 to F8 of an earlier one is
+starts again from its own F1. A flush sampled at F1 to F7 of an earlier one is
 legal only for a group older than g, or for g itself with a lane no higher than
 l, because no younger group has been dispatched yet. Correct-path groups that
 decode handed over after the first flush and up to the new F0 are discarded.

@@ -37,7 +37,8 @@ Groups and program order
 
 A group has ten lanes. Lane 0 is the oldest uop. A lane takes part only when its
 lane valid bit is set, and a group with no valid lane is accepted from decode
-and dropped without a number. A lane has a destination when its lane valid and
+and dropped without a number. It is dropped at the decode input register and
+never enters the queue. A lane has a destination when its lane valid and
 destination valid bits are both set.
 
 Renaming follows program order. A source of lane *i* gets the new tag of the
@@ -216,8 +217,11 @@ Staging
 Old tags freed at retire gather in a staging register of their class, in
 arrival order (retire order of groups, then lane order). The staging register
 writes them at the tail as whole words, up to two words per edge, one in each
-macro. Fewer than eight tags cannot form a word, so at most seven tags wait in
-staging once no more arrive.
+macro. At each edge it writes at the tail the whole words that it held before
+that edge, so a tag is written one edge after it enters staging at the earliest,
+and up to 17 tags wait. Writes go on during a flush recovery. Fewer than eight
+tags cannot form a word, so at most seven tags wait in staging once no more
+arrive.
 
 Fill after reset
 ----------------
@@ -298,7 +302,7 @@ F0 is on the correct path, and it is numbered g+1.
      - The decode input register, the queue, R0, S1 and DO are emptied. A group
        presented in the cycle after F0 may be taken by decode at F1. Checkpoint
        g and log word g-1 are read, the windows are emptied and free-list reads
-       stop.
+       stop. The map is not written.
    * - F2
      - The map takes the checkpoint. If the flag of g says that S1 held g-1, the
        surviving second-half lanes of g-1 (H up to its last surviving lane) are
@@ -327,12 +331,11 @@ on the same entry. R0's group cannot leave stage 1 at F1 to F4.
 
 F6 and F8 are the latest edges. When decode presented the next group in the
 cycle after F0 and the refill read at F3 already gives its destinations, the
-group leaves stage 1 at F5 and dispatch takes it at F7. Both assume that each
-ring holds at least ten tags beyond the restored head, otherwise the group waits
-for retired tags as in normal operation.
+group leaves stage 1 at F5 and dispatch takes it at F7. Both bounds hold under
+the conditions given in the Seacoast-REN interface, section Flush.
 
 Group g keeps its surviving-lane count, so its retire frees only the old tags of
-lanes 0 to l. After the flush the in-flight count covers groups up to g.
+lanes 0 to l. From F1 the in-flight count covers groups up to g.
 Retired groups reported in the cycle of a flush are counted as usual, because
 they are older than g.
 
@@ -342,7 +345,7 @@ Flush during recovery
 A flush may arrive in any cycle, including during a recovery. A new flush
 cancels every remaining step of the recovery in progress and starts again from
 its own F1. Two flushes on consecutive edges are legal. A flush sampled at F1 to
-F8 of an earlier one can only name a group that was dispatched before, so its
+F7 of an earlier one can only name a group that was dispatched before, so its
 group is older than g or is g itself with a lane no higher than l. The block
 ends in the state that the last flush alone would give, and its latency is
 counted from that flush's F0.
@@ -376,8 +379,12 @@ Clock
 -----
 
 ``core_clk`` is the only clock. The ``func`` mode runs it at 1.25 ns and the
-``shift`` mode (scan shift) at 10 ns on the same pin. The two SDC files differ
-only in the period and the case analysis on ``scan_en``. Setup uncertainty is
+``shift`` mode (scan shift) at 10 ns on the same pin. In ``func``, ``scan_en``
+is held low by case analysis. In ``shift`` it is timed as an input with the 5 ns
+budget of every scan port, because it switches between the last shift edge and
+the capture edge, so setup and hold are checked at the SE pin of every scan flop
+and the test-enable pin of every clock gate. The two modes differ only in the
+period, the port budgets and the handling of ``scan_en``. Setup uncertainty is
 40 ps and hold uncertainty 10 ps in both modes. Every register bank of more than
 a few flops is clocked through ``rename_clock_gate``.
 
