@@ -26,13 +26,24 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
+# Read the worst slack from the worst path
+# After replace_cell, sta::worst_slack_scene kept a stale worst slack (-1,338.6 ps at the slow corner
+# in run B11, where the worst path read +4.9 ps), so the worst slack is taken from the path search.
+proc worst_path_slack {corner side} {
+  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "eco: no timed path at the $corner corner"
+  }
+  return [expr {[sta::time_ui_sta [get_property [lindex $paths 0] slack]] * 1e12}]
+}
+
 proc report_corners {stage} {
   set setups {}
   set holds {}
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set setup [worst_path_slack $corner max]
+    set hold [worst_path_slack $corner min]
     puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
       $setup [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
       $hold [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
@@ -176,10 +187,8 @@ proc cell_keeps_margins {before after setup_margin hold_margin} {
   return 1
 }
 proc design_slacks {} {
-  set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
-  return [list [expr {[sta::worst_slack_scene $slow max] * 1e12}] \
-    [expr {[sta::worst_slack_scene $fast min] * 1e12}] \
+  return [list [worst_path_slack slow max] [worst_path_slack fast min] \
     [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]
 }
 # The standard cells that drive the pins of a path, in the path's order
@@ -227,7 +236,57 @@ proc hold_work {phase hold_margin} {
   }
   return $work
 }
+# For each setup miss under the margin at the slow corner, its endpoint and the cells of its data
+# path, each to be made one flavour faster.
+proc setup_work {setup_margin} {
+  set work {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    set data_pins {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} break
+      lappend data_pins $pin
+    }
+    set tries {}
+    foreach cell [path_cells $data_pins] { lappend tries $cell faster }
+    lappend work [get_full_name [$path_end pin]] $tries
+  }
+  return $work
+}
+
+# Swap for setup first
+# A setup miss left by the route is mended the same way, one flavour faster along its data path, so
+# that it needs no routing either. A swap is kept under the same rule as for the hold misses.
 set swap_report [open $reports/5_3_eco_vt_swaps.rpt w]
+set swaps(setup) 0
+for {set round 1} {$round <= 3} {incr round} {
+  set work [setup_work $setup_margin]
+  if {[llength $work] == 0} break
+  puts "eco: setup path swaps, round $round: [expr {[llength $work] / 2}] setup endpoints under\
+    $setup_margin ps at the slow corner"
+  set progress 0
+  foreach {endpoint tries} $work {
+    set endpoint_pin [get_pins $endpoint]
+    foreach {name direction} $tries {
+      if {[get_property $endpoint_pin slack_max] >= $setup_margin} break
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      set new [flavour_step $old $direction]
+      if {$new eq ""} continue
+      set before [pin_slacks $inst]
+      swap_to $name $new
+      if {[cell_keeps_margins $before [pin_slacks $inst] $setup_margin $hold_margin]} {
+        puts $swap_report "setup $name $old $new $endpoint"
+        incr swaps(setup)
+        incr progress
+      } else {
+        swap_to $name $old
+      }
+    }
+  }
+  if {$progress == 0} break
+}
+puts "eco: $swaps(setup) swaps on setup paths"
 puts $swap_report "# Threshold-voltage swaps of the timing ECO (phase, cell, master before, master after, endpoint)"
 foreach phase {data clock} {
   set swaps($phase) 0
