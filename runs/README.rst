@@ -78,6 +78,9 @@ M1 CTS   d24b94a      clock tree    +33.9 / 0             +11.5 fast     not run
 M1 GR    d24b94a      global route  +17.4 / 0             +10.0 fast     0             not run  not read  61,090        49.1%     release_1_1
 M2 CTS   d24b94a      clock tree    +33.9 / 0             +6.6 fast      not run       not run  not read  not read      not read  release_1_1
 M2 GR    d24b94a      global route  +16.5 / 0             +10.0 fast     0             not run  not read  59,479        48.5%     release_1_1
+B11 CTS  0c32891      clock tree    +18.0 / 0             +9.0 fast      not run       not run  not read  not read      not read  release_1_0_1
+B11 GR   0c32891      global route  +5.3 / 0              +10.0 fast     0             not run  not read  not read      not read  release_1_0_1
+B11 SO   0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     release_1_0_1
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -121,4 +124,7 @@ slightly (release_1_1). C1 to C3 are release 1.1's tree stage on B10R's detailed
 C3 GR is release 1.0's global-route stage on C3's tree; C3H GR repairs hold to 10 ps there. M1
 is main's whole back end to global route, spare groups included; its cell count is the floorplan
 check's (taps, fillers and macros aside), of which 594 are spare cells. M2 is M1 with hold
-repaired to 10 ps at the tree stage.
+repaired to 10 ps at the tree stage. B11 is release 1.0.1's frozen level: main's back end with the mended
+register port RTL, ``scan_en`` timed in shift and M6 derated over the macros at global route; B11
+SO is its ``--record`` and ``--release`` sign-off (SIGNOFF PASS), whose area column is sign-off's
+cell area and whose cell count is the floorplan check's.

@@ -1,8 +1,8 @@
 # Seacoast-REN timing ECO on the routed database
 
-# The routed database is extracted, and the last hold misses at the fast corner are first repaired
-# by swapping cells to another threshold-voltage flavour of the same layout, which needs no
-# routing. What is left (setup, hold, slew and capacitance misses at both corners) is repaired
+# The routed database is extracted, and the last setup misses at the slow corner and hold misses
+# at the fast corner are first repaired by swapping cells to another threshold-voltage flavour of
+# the same layout, which needs no routing. What is left (setup, hold, slew and capacitance misses at both corners) is repaired
 # with cells placed in the gaps, and only the nets whose pins changed or moved, and the signal
 # nets of the routing stage's last markers, are routed again. With nothing left to repair and no
 # marker the database is written with its wires unchanged.

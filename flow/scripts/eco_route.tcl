@@ -112,6 +112,14 @@ proc eco_detailed_route {prefix report drt_args} {
     }
   }
   eco_rules_back
+
+  # Put back the guides of the nets that kept their wires
+  # A later ECO on the written database estimates every net's wires from its guides.
+  foreach name [dict keys $aside] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
+    eco_guides_back $net $aside
+  }
   if {![file exists $report]} {
     error "$prefix: the router's marker report $report is missing"
   }

@@ -7,7 +7,7 @@ retire, and hands renamed groups to dispatch under credit flow control. It is on
 `rename`, on one clock, `core_clk`, at 800 MHz (1.25 ns) in ASAP7 at the SS corner, with 21 SRAM
 macros in an L-shaped outline whose northeast notch holds the branch-resolution unit.
 
-![Run B10, routed with no router marker: placement density over the L-shaped core, macros in outline](runs/b10_final.png)
+![Run B11, routed with no router marker: placement density over the L-shaped core, macros in outline](runs/b11_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst)
@@ -15,18 +15,35 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is in progress, and main does not build a signed-off design.** Release 1.1 keeps
-the frozen RTL (d24b94a) and rebuilds the layout with a balanced clock tree, spare-cell groups
-and fewer hold cells ([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff` on main now
-runs release 1.1's back end (the spare groups, the new tree stage with the scan chains taken
-leaf by leaf, hold repaired to 10 ps at the tree stage and at global route), which has been run
-to global route only. It has not been routed in detail or signed off, and the figures below are
-release 1.0's. To rebuild release 1.0, check out its commit and run its release:
+**Release 1.0.1 is in progress: its frozen level is signed off, its ECO'd level is not built.**
+Release 1.0.1 mends the event counters after reset, times `scan_en` in `shift`, reads the SDC
+after the parasitics wherever the flow times, and compares the timing ECO's slack with its
+margins ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). `make signoff` on main builds it
+with main's back end, which release 1.1 began (spare-cell groups, the new tree stage with the
+scan chains taken leaf by leaf, hold repaired to 10 ps at the tree stage and at global route),
+and with M6 derated over the macros for global routing.
+
+- **Frozen level, run B11: SIGNOFF PASS rename, 29 passed**, with `--record` (runs/signoff.csv's
+  `rename` rows are B11's). The project's own checks pass on its final database (floorplan, clock
+  report, scan enable timing, scan shift, four-state). Its figures are in the table under Targets.
+  A second run with `--release` on the same database gave SIGNOFF PASS rename, 30 passed, with
+  the record check 18 of 18 against runs/signoff.csv and the release-only fault (a chain flop
+  dropped) failing the floorplan check as it must.
+- **ECO'd level, run E3: not built.** The ECO for integer register 0 stopped at its start
+  (EST-0005), because the timing ECO's router had taken the guides off every net that kept its
+  wires and did not put them back, so the closed database has no global route to estimate from.
+  `flow/scripts/eco_route.tcl` now puts them back, but that change was made after B11's timing
+  ECO ran, so `make` runs B11's timing ECO again before the ECO'd level, and neither has been run
+  with it. runs/signoff.csv's `rename_eco` rows are still release 1.0's (E2).
+- The detailed router ended by itself with no marker after pass 7 (1 h 37 min on 14 threads).
+  `make signoff` has not been timed in one piece, because the run was stopped at the timing ECO
+  and started again.
+
+Release 1.0 (commit e5392fc) is the last release with both levels signed off. To rebuild it,
+check out its commit and run its release:
 
     git checkout e5392fc
     make release NUM_CORES=14
-
-Release 1.1's targets and where they stand are in the table under Targets.
 
 **Release 1.0: both levels pass sign-off: `rename` (the frozen design, run B10 with its timing ECO) and
 `rename_eco` (the ECO for integer register 0 on it, run E2).** Each passed a recording run and a
@@ -88,40 +105,42 @@ clock 3.6 ps later ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)).
 
 ## Targets
 
-Frozen: run B10 with its timing ECO (RTL d24b94a, flow 95296c9). ECO'd: run E2 on it (flow
-c813849). Each column is `signoff run --record` and `--release` on its final database, and the own
-checks on the same database. Release 1.0 (run R1, commit e5392fc, one clean-checkout
-`make release`) rebuilt both databases and gave every figure below again.
+Release 1.0.1's frozen level is run B11 (RTL 0c32891, flow ba35a36 with the ECO route's guides put back afterwards, record
+[runs/release_1_0_1.rst](runs/release_1_0_1.rst)): `signoff run --record` and `--release` on its final
+database, and the own checks on the same database. Release 1.0's columns are run B10 with its timing ECO
+and run E2 on it (commit e5392fc), each with `--record` and `--release`.
 
-| Target | Specification | Frozen (B10) | ECO'd (E2) |
-|---|---|---|---|
-| Throughput | 10 uops per cycle | 10 (sign-off bench) | 10 |
-| Decode to dispatch | at most 7 cycles | 6 | 6 |
-| Flush to first renamed group | at most 9 cycles | 8 | 8 |
-| Setup, SS / TT / FF | 0 or better | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
-| Hold, both modes, SS / TT / FF | 0 or better | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
-| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
-| Clock slew at TT | at most 60 ps | 56.8 ps | 56.8 ps |
-| Port registers' clock arrival from the mean (sign-off) | within 62.5 ps | 37.9 / 39.4 / 40.5 ps (SS / TT / FF) | 41.2 / 42.3 / 43.2 ps |
-| IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
-| Routing, DRC, LVS | clean | router ended with 0 markers; sign-off routing, DRC (judged rules) and LVS pass | the same |
-| Power | (reported) | 124.78 mW at TT on the workload | 124.82 mW |
-| Cells | about 50,000 | 53,921 synthesized; 61,603 placed (4,809 hold cells) | 53,794 synthesized; 61,623 placed |
-| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | the same outline ([frozen]) |
-| Utilization over the L-shaped core | 46% at RTL freeze | 49.0% (own check) | 49.0% |
-| SLVT share | at most 32% of cells | 14.8% (own check) | 14.8% |
-| Scan chains and shift | 16 chains | 16 of 343 to 344 flops, all shift (own) | the same |
-| Wire length | (reported) | 909,971 um | 911,950 um |
-| Instances touched by the ECO | at most 2% | — | 20 of 64,433 (0.03%), macros kept |
-| `make signoff` from a clean checkout | within 4 hours | both levels 3 h 32 min 31 s (R2, dbc7bec, second machine): met; 4 h 27 min 40 s in R1 (e5392fc, serial make, first machine) | (in the same run) |
+| Target | Specification | Release 1.0.1 frozen (B11) | Release 1.0 frozen (B10) | Release 1.0 ECO'd (E2) |
+|---|---|---|---|---|
+| Throughput | 10 uops per cycle | 10 (sign-off bench) | 10 (sign-off bench) | 10 |
+| Decode to dispatch | at most 7 cycles | 6 | 6 | 6 |
+| Flush to first renamed group | at most 9 cycles | 8 | 8 | 8 |
+| Setup, SS / TT / FF | 0 or better | +4.9 / +237.6 / +355.1 ps (func); shift over 4.39 ns, `scan_en` included | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
+| Hold, both modes, SS / TT / FF | 0 or better | +18.9 / +10.7 / +5.1 ps | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
+| `scan_en` at SE and test-enable pins, shift (own) | 0 or better | setup +4,395.9 ps (SS), hold +49.3 (SS), +48.6 (TT), FF in the record | not timed | not timed |
+| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
+| Clock slew at TT | at most 60 ps | 28.2 ps | 56.8 ps | 56.8 ps |
+| Port registers' clock arrival from the mean (sign-off) | within 62.5 ps | 60.1 ps (worst corner) | 37.9 / 39.4 / 40.5 ps (SS / TT / FF) | 41.2 / 42.3 / 43.2 ps |
+| IR drop, bumps as sources | at most 3% per rail | 2.51% (worst rail) | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
+| Routing, DRC, LVS | clean | router ended with 0 markers; sign-off routing, DRC (judged rules) and LVS pass | the same | the same |
+| Power | (reported) | 126.66 mW at TT on the workload | 124.78 mW | 124.82 mW |
+| Cells | about 50,000 | 53,733 synthesized; 59,612 placed less taps and fillers, 54 spare groups among them | 53,921 synthesized; 61,603 placed (4,809 hold cells) | 53,794 synthesized; 61,623 placed |
+| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | 35,303.8 um2 | the same outline ([frozen]) |
+| Utilization over the L-shaped core | 46% at RTL freeze | 48.7% (own check) | 49.0% (own check) | 49.0% |
+| SLVT share | at most 32% of cells | 15.4% (own check) | 14.8% (own check) | 14.8% |
+| Scan chains and shift | 16 chains | 16 of 343 to 344 flops (own) | 16 of 343 to 344 flops, all shift (own) | the same |
+| Wire length | (reported) | 941,381 um | 909,971 um | 911,950 um |
+| Instances touched by the ECO | at most 2% | not built | — | 20 of 64,433 (0.03%), macros kept |
+| `make signoff` from a clean checkout | within 4 hours | not timed in one piece | 3 h 32 min 31 s (R2): met | (in the same run) |
 
 The own clock report (`make clock-report`) gives each database's insertion delays; the frozen
 database's are in [doc/integration.rst](doc/integration.rst).
 
 ### Release 1.1 targets
 
-Release 1.1 is measured against release 1.0 on the same measures. No level of release 1.1 has a
-routed database yet, so its column gives the best trial so far, with its run and stage
+Release 1.1 is measured against release 1.0 on the same measures. Its column gives the best
+trial so far, with its run and stage. Run B11 of release 1.0.1, routed with the back end that
+release 1.1 began, is in the table under Targets and not repeated here
 ([runs/release_1_1.rst](runs/release_1_1.rst)). Figures at the tree stage or global route are
 estimates from placement or global-route parasitics, not sign-off's.
 
@@ -143,6 +162,25 @@ estimates from placement or global-route parasitics, not sign-off's.
 
 ## Open items and known weaknesses
 
+Release 1.0.1 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)):
+
+- **The ECO'd level is not built** (above). Its inputs are the frozen level's database with every
+  net's guides, which B11's timing ECO did not keep. The ECO'd copy of the RTL passes its bench
+  (15 of 15, with the counter checks in the reset run), but no layout, sign-off or own check of
+  the ECO'd level exists for release 1.0.1.
+- **The timing ECO's router.** After the ECO's repair it reported 877 markers after every one of
+  its 64 passes, on nets that kept their wires all over the block, and the stage wrote its
+  database anyway. Sign-off's routing, DRC and LVS checks pass on that database, and the router's
+  own check found none of a sample of the markers there, but why the ECO's router reports them
+  was not found.
+- **Thin figures.** Setup is +4.9 ps at SS and hold +5.1 ps at FF, the timing ECO's margins. The
+  port registers lie within 60.1 ps of the mean clock arrival against the 62.5 ps allowed (B10:
+  40.5 ps), and the registers' late arrivals at SS without derates span 268.1 to 360.6 ps (92.4
+  ps; B10 79.4 ps; own clock report). Power is 126.66 mW at TT (B10 124.78 mW).
+- The timing ECO reads its worst slacks from the worst path, because the timer's worst-slack
+  record went stale after `replace_cell`. The total negative slack that it prints after the swaps
+  comes from the same record and is wrong there (nothing is decided on it).
+
 Release 1.1, from its trials so far ([runs/release_1_1.rst](runs/release_1_1.rst)):
 
 - **The tree's spread.** The new tree narrows the registers' arrivals at the tree stage from 88.2
@@ -157,12 +195,11 @@ Release 1.1, from its trials so far ([runs/release_1_1.rst](runs/release_1_1.rst
   inputs, about 500 data inputs from input ports, about 720 macro inputs). Repairing to 10 ps at
   the tree stage as well as at global route (M2) gives 1,968 hold cells; how much hold detailed
   routing then takes has not been measured.
-- **Router hot spot.** A window of B10R's global route around log macro 0 reproduces the tail
-  (48 M6 markers over the macro after 13 passes, run W0, `scripts/window_route.tcl`). The
-  macros' stack landings close M6 tracks that the global router counts as free. A grid with wider
-  macro straps and half the stacks routed the window to no marker after pass 4, but it is not on
-  main yet (not through CI, a whole route or sign-off), so release 1.1's route would still circle
-  there.
+- **Router hot spot.** The macros' stack landings close M6 tracks over each macro that the
+  global router counted as free (run W0, `scripts/window_route.tcl`). The routing stage now
+  derates M6 over the macros for global routing, and B11's router ended by itself after pass 7
+  with no marker over log macro 0 from pass 4 on (runs/release_1_0_1.rst). The grid with wider
+  macro straps that the window trial also cleared is not on main.
 - **Spare reach.** The rows stop short of the middle macro block (the checkpoint and free-list
   macros, about x 75 to 145 um, y 57 to 113 um), and a point there lies up to 34.8 um from the
   nearest row, so no group on a row can come within 25 um of it. The groups come within 24.45 um
@@ -254,11 +291,14 @@ checks show as thin or unmeasured:
   its chain in the back end's placed database and must make the floorplan check fail. It runs
   only in `--release` sign-off runs, because CI builds no back end. Its build and command were run
   by hand on a copy of such a database, where the check failed with
-  `FAIL scan_chains 5501 of 5502 SI pins connected`; sign-off has not run it yet.
+  `FAIL scan_chains 5501 of 5502 SI pins connected`. B11's `--release` sign-off ran it and passed
+  its faults check (4 of 4).
 - `scripts/fourstate.sh`: an Icarus run from an all-unknown start in which no control output is
   unknown after reset.
 
-A clean clone of dbc7bec passed `.ci/run` with an empty HOME in 755 s (12 min 35 s; 6 passed,
+A clean clone of ba35a36 passed `.ci/run` with an empty HOME and `../shared` beside it in
+1,498 s (6 passed; flow through placement 1,402 s), at low priority beside B11's timing ECO and
+sign-off. A clean clone of dbc7bec passed `.ci/run` with an empty HOME in 755 s (12 min 35 s; 6 passed,
 flow through placement 692 s, function 206 s and ECO copy 335 s beside it, then the early run
 41 s and faults 12 s), alone on a second machine of the same kind (15 cores, 47 GB), whose flow
 ran faster than the first's. On the first machine a clean clone of 8c9fc2c took 1,080 s (flow
@@ -283,7 +323,8 @@ takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs
   `signoff run signoff/rename.toml` (every check, both modes, the SS, TT and FF corners) and
   `make own-checks` (the floorplan check on the final database, the clock report at both corners,
-  the scan shift simulation on the final netlist and the four-state run), and then does the same
+  the scan enable timing in shift at SS, TT and FF, the scan shift simulation on the final netlist
+  and the four-state run), and then does the same
   for the ECO. It is one make of up to four parts side by side: the ECO'd RTL is synthesized
   beside the frozen level, and after the frozen level's final database the ECO layout and its
   sign-off run take NUM_CORES less SIDE_CORES threads (default 4) while the frozen sign-off run
@@ -300,7 +341,10 @@ takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by
   `make eco-layout` (the script on the routed database in `ZERO_DEST_IN`, written to
   `ZERO_DEST_OUT`, by default `build/backend` and `build/eco/backend`), `make eco-count`,
   `make eco-finish eco-gds eco-views` and `make eco-signoff`.
-- `make clock-report` and `make scan-shift` can be run alone on the final database. The clock
+- `make clock-report`, `make scan-enable-timing` and `make scan-shift` can be run alone on the
+  final database. The scan enable timing gives setup and hold at every scan flop's SE pin and
+  every clock gate's test enable in `shift`, one corner a session, and fails on a negative slack
+  or an untimed pin. The clock
   report also gives the tree by level and each macro's clock against the registers that write and
   read it. `make count-spares` counts the spare groups and their reach (`SPARES_DB`, by default the
   spares stage's database), and `make power-groups` splits a sign-off run's power by group
