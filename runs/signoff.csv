@@ -19,15 +19,15 @@ rename_eco,bench_cycles,594
 rename_eco,bench_decode_latency_cycles,6
 rename_eco,bench_flush_latency_cycles,8
 rename_eco,bench_uops_per_cycle,10
-rename_eco,cell_area_um2,8083.87
+rename_eco,cell_area_um2,7999.27
 rename_eco,core_area_um2,33699
 rename_eco,die_area_um2,35303.8
 rename_eco,excepted_endpoints,0
-rename_eco,exceptions,2
-rename_eco,hold_slack_ns,0.002761
+rename_eco,exceptions,1
+rename_eco,hold_slack_ns,0.005107
 rename_eco,period_ns,1.25
-rename_eco,power_mw,124.816
-rename_eco,setup_slack_ns,0.013456
-rename_eco,synth_cells,53794
-rename_eco,timed_endpoints,27982
-rename_eco,wire_length_um,911950
+rename_eco,power_mw,126.678
+rename_eco,setup_slack_ns,0.004966
+rename_eco,synth_cells,53675
+rename_eco,timed_endpoints,33966
+rename_eco,wire_length_um,941887
