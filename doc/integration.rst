@@ -156,10 +156,12 @@ The views below are produced by ``make views`` from the final database, each
 corner's Liberty model in an OpenROAD session of its own (a second corner loaded
 would lend the model its delays), from an SDC without a driving cell on the
 inputs. ``make eco-views`` writes the same set for the ECO'd design into
-``build/eco/views``. The frozen views are written from run B10 with its timing
-ECO, which sign-off passes (see the README for the run and commit). Release 1.0's
-views are those that its clean-checkout ``make release`` wrote (run R1), from
-databases whose sign-off figures equal B10's and E2's.
+``build/eco/views``. Release 1.0.1's views are those that its ``make release``
+wrote in run R3, from the frozen level's run B11 with its timing ECO and the
+ECO'd level's run E3, both of which sign-off passes (see the README for the runs
+and commits). Each SDC names as the reference of the port delays the register
+clock pin that sign-off chose on the same database at that corner; the
+``shift`` SDC, one file for every corner, names the slow corner's.
 
 =================  ==========================================================
 View               Contents
@@ -181,14 +183,14 @@ arc to and from a register carries the tree's insertion delay. From
 ``scripts/clock_report.tcl`` on each final database with its extraction, in ps:
 
 ==============================  ===========================  ===========================
-Clock pins                      B10 (frozen), SS / FF        E2 (ECO'd), SS / FF
+Clock pins                      B11 (frozen), SS / FF        E3 (ECO'd), SS / FF
 ==============================  ===========================  ===========================
-registers, mean (no derate)     299.7 / 183.8                300.8 / 184.5
-registers, range (no derate)    259.4-338.8 / 158.1-226.2    260.3-343.2 / 158.5-229.7
-macros, mean (no derate)        299.4 / 187.0                300.5 / 187.7
-registers, mean (derated)       291.2 / 179.4                292.3 / 180.2
-registers, earliest early       233.5 / 143.7                234.5 / 144.0
-registers, latest late          355.7 / 237.5                360.3 / 241.1
+registers, mean (no derate)     300.0 / 195.0                301.4 / 196.0
+registers, range (no derate)    268.1-360.6 / 167.1-242.7    268.4-361.1 / 167.7-243.1
+macros, mean (no derate)        291.1 / 192.3                293.2 / 193.8
+registers, mean (derated)       292.9 / 191.0                294.3 / 191.9
+registers, earliest early       242.9 / 152.9                243.8 / 153.5
+registers, latest late          378.6 / 254.8                379.2 / 255.2
 ==============================  ===========================  ===========================
 
 "No derate" is each pin's late arrival with the SDC's on-chip variation derates

@@ -81,6 +81,11 @@ M2 GR    d24b94a      global route  +16.5 / 0             +10.0 fast     0      
 B11 CTS  0c32891      clock tree    +18.0 / 0             +9.0 fast      not run       not run  not read  not read      not read  release_1_0_1
 B11 GR   0c32891      global route  +5.3 / 0              +10.0 fast     0             not run  not read  not read      not read  release_1_0_1
 B11 SO   0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     release_1_0_1
+E3 GR    0c32891+ECO  ECO global    +256.4 expected       +40.4 fast     not read      not run  not read  59,632        not read  release_1_0_1
+E3 DR    0c32891+ECO  ECO route     +5.0 / 0              +5.1 fast      not read      67       not read  59,632        not read  release_1_0_1
+E3 SO    0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     release_1_0_1
+R3 SO    0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     release_1_0_1
+R3E SO   0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     release_1_0_1
 =======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -127,4 +132,10 @@ check's (taps, fillers and macros aside), of which 594 are spare cells. M2 is M1
 repaired to 10 ps at the tree stage. B11 is release 1.0.1's frozen level: main's back end with the mended
 register port RTL, ``scan_en`` timed in shift and M6 derated over the macros at global route; B11
 SO is its ``--record`` and ``--release`` sign-off (SIGNOFF PASS), whose area column is sign-off's
-cell area and whose cell count is the floorplan check's.
+cell area and whose cell count is the floorplan check's. E3 is the ECO for integer register 0 on B11's final
+database (commit 8f2fa86); its GR row gives the slack expected at the change's endpoints, and its
+DR row the finishing stage's own extraction, with the ECO router's own marker count, which the
+router's check does not find on the written database (release_1_0_1). E3 SO is its ``--record``
+sign-off. R3 is ``make release NUM_CORES=14`` on the build folder that held B11 and E3 (48 min
+23 s, nothing rebuilt), whose R3 SO and R3E SO rows are its ``--release`` sign-off runs; every
+recorded figure equals B11 SO's and E3 SO's.

@@ -142,13 +142,32 @@ database. The markers' cause was not found. Sign-off's routing, DRC and LVS chec
 database. At the end of the stage (its own extraction): setup +4.9 ps at SS, hold +5.1 ps at FF,
 no slew or capacitance miss.
 
-The ECO'd level (E3) was started on this database with ``make eco-signoff-run`` and stopped in
-the global step of the ECO for integer register 0 with EST-0005: the timing ECO's router takes
-the guides off every net that keeps its wires and did not put them back, so the closed database
-has no global route to estimate from. ``flow/scripts/eco_route.tcl`` now puts them back after the
-router. That change, and the header comment of ``flow/scripts/eco.tcl``, came after B11's timing
-ECO ran, so ``make`` runs the timing ECO and the stages after it again; neither B11's timing ECO
-with it nor E3 has been run.
+The ECO'd level (E3) was first started on this database with ``make eco-signoff-run`` and
+stopped in the global step of the ECO for integer register 0 with EST-0005: the timing ECO's
+router takes the guides off every net that keeps its wires, and did not put them back, so the
+closed database had no global route to estimate from. ``flow/scripts/eco_route.tcl`` now puts
+them back after the router (commit 8f2fa86).
+
+Timing ECO again, with the guides put back
+==========================================
+
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` on commit 8f2fa86, on the build folder
+that held B11's routed database, ran the timing ECO and every stage after it again, then E3 and
+both levels' sign-off and own checks (1 h 29 min from 21:09 to 22:38 UTC on 2026-12-24; the
+timing ECO took 31 minutes of it on 14 threads, the ECO'd level's global step and detailed route
+about 36 minutes on 10).
+
+The timing ECO made the same repair as before: 18 setup and 10 hold swaps, 12 buffers and 4
+resized cells, 267 nets routed again. This time the router's first attempt stopped on a pin
+without an access point (DRT-1231 at ``core.stage1.r0_lane[7].lane_valid$_DFF_P_/SE``), so its
+net ``scan_enable_net_013537`` lost its wires and was routed again with the rest; the router's
+passes then left 3,689, 995, 958, 886 and then 877 markers after each of the remaining 61 passes.
+Its end figures (setup +4.9 ps at SS, hold +5.1 ps at FF, no slew or capacitance miss) and every
+figure of the frozen level's sign-off equal those of the first timing ECO: the ``rename`` rows that
+the ``--record`` run wrote to runs/signoff.csv did not change.
+
+The router's own check (``drt::check_drc``) on the written databases finds none of the markers
+that the ECO routers report: see Run E3 below.
 
 Sign-off of B11
 ===============
@@ -166,7 +185,7 @@ setup, SS / TT / FF (func)      +9.4 / +294.5 / +370.0  +4.9 / +237.6 / +355.1 p
 hold, SS / TT / FF              +6.6 / +10.2 / +6.2     +18.9 / +10.7 / +5.1 ps
 setup in shift, SS              over 4.4 ns             +4,395.9 ps (``scan_en`` now timed)
 clock slew at TT                56.8 ps                 28.2 ps
-port registers from the mean    40.5 ps (worst)         60.1 ps (worst, 62.5 allowed)
+port registers from the mean    37.9 / 39.4 / 40.5      45.6 / 40.5 / 37.5 ps (SS / TT / FF)
 IR drop                         2.51%                   2.51%
 power at TT                     124.78 mW               126.66 mW
 cell area                       8,081.68 um2            7,997.09 um2
@@ -174,6 +193,10 @@ synthesized cells               53,921                  53,733
 timed endpoints                 27,982                  33,966
 wire length                     909,971 um              941,381 um
 ==============================  ======================  ======================
+
+The port registers' figure that this record and the README gave for B11 before, 60.1 ps
+against 62.5 ps, was the ``shift`` mode's (all 5,503 registers, 500 ps allowed); ``func``'s,
+against the 62.5 ps bar, are those in the table.
 
 The own checks (``make own-checks``) passed on the final database: floorplan (utilization
 48.7%, SLVT 15.4% of 59,612 cells, 16 chains of 343 to 344 flops), clock report, scan enable
@@ -198,18 +221,111 @@ it failed as it must: ``scan_enable: FAIL fast hold worst -157.6 ps``.
 The port reference register
 ===========================
 
-The hand-off SDCs written by ``make views`` from B11's final database (``rename_slow.sdc``,
-``rename_typ.sdc``, ``rename_fast.sdc``) name as the reference of every port delay the same clock
-pin that sign-off chose on that database at each corner: ``reg_addr_q[5]$_DFF_P_/CLK`` at SS,
-``register_port.counter_bank[5].count_q[27]$_SDFF_PP0_/CLK`` at TT and
-``register_port.counter_bank[2].count_q[13]$_SDFF_PP0_/CLK`` at FF (sign-off's
-``timing/func/*/effective.sdc``). Only the three timing models were written; the abstract, the
-shift SDC and the ECO'd level's views were not.
+The hand-off SDCs written by ``make views`` and ``make eco-views`` (in run R3, below) name as the
+reference of every port delay the same clock pin that sign-off chose on the same database at each
+corner (sign-off's ``timing/func/*/effective.sdc`` of the ``--release`` runs):
+
+==========  ======  =================================================================
+Level       Corner  Reference pin in ``rename_{slow,typ,fast}.sdc`` and in sign-off's
+==========  ======  =================================================================
+rename      SS      ``reg_addr_q[5]$_DFF_P_/CLK``
+rename      TT      ``register_port.counter_bank[5].count_q[27]$_SDFF_PP0_/CLK``
+rename      FF      ``register_port.counter_bank[2].count_q[13]$_SDFF_PP0_/CLK``
+rename_eco  SS      ``history.slot_state.gen_slot[6].fp_head_q[4]$_DFF_P_/CLK``
+rename_eco  TT      ``core.stage1.r0_lane[1].uop[17]$_DFF_P_/CLK``
+rename_eco  FF      ``core.s1_valid$_DFF_P_/CLK``
+==========  ======  =================================================================
+
+The shift SDC (``rename_shift.sdc``, one file for every corner) is written at SS and names the SS
+pin of its level, which sign-off's ``shift`` mode also chose at SS; at TT and FF sign-off's
+``shift`` mode chose the TT and FF pins above. It has no case analysis, and times ``scan_en``
+with its 5 ns budget.
+
+Run E3: the ECO for integer register 0 on B11
+=============================================
+
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` (above) built E3 from B11's final database
+with ``flow/scripts/eco_zero_dest.tcl`` on 10 threads.
+
+Global step: every lane's destination valid bit gated by an OR5 and an OA21 (20 new cells, 128
+cells beside them, 355 nets to route again, each with a global route). Expected at the change's
+endpoints after detailed routing: setup +256.4 ps at SS, hold +40.4 ps at FF; nothing to repair.
+
+Detailed route: the first attempt stopped on a pin without an access point (DRT-1231 at
+``queue.slot_bank[10].lane_valid_q[0]$_DFF_P_/SE``), so its net ``scan_enable_net_013477`` lost
+its wires and was routed again with the rest. The second attempt's passes left 1,793, 138, 98, 69,
+69 and then 67 markers after each of 42 further passes (18 min 40 s; the stage took 36 minutes).
+The 67 are 10 shorts (two of them between ``queue.lane_bank[0].lane_regfile.read_data[4]`` and
+VSS on M3 at x 8.9 um, y 159.3 and 159.8 um), 21 of the kind ``Recheck`` on three
+``scan_enable_net`` nets, and 36 spacing and end-of-line markers. ``drt::check_drc`` on the
+written database over x 6 to 12 um, y 155 to 163 um and over x 55 to 69 um, y 142 to 156 um,
+where the report puts five of the shorts, found none of them, and one M2 corner-spacing marker
+that is not among the 67. Sign-off's routing check (0 shorts, 0 rule violations over 61,150
+signal nets), DRC and LVS pass. As for the timing ECO's 877, why the ECO's router reports
+markers that its own check does not find on the written database was not found.
+
+End of the stage (its own extraction): setup +5.0 ps at SS, hold +5.1 ps at FF, no slew or
+capacitance miss; at the change's endpoints setup +234.6 ps at SS and hold +38.3 ps at FF.
+
+Sign-off of E3
+==============
+
+``signoff run signoff/rename_eco.toml --record`` (from ``make signoff``, 10 threads): SIGNOFF PASS
+rename_eco, 30 passed, and runs/signoff.csv's ``rename_eco`` rows renewed (commit 664db82).
+``--release`` on the same database (from ``make release``): SIGNOFF PASS rename_eco, 31 passed,
+record 18 of 18, faults 2 of 2. From its report:
+
+==============================  ==========================  ============================
+Figure                          E2 (release 1.0)            E3
+==============================  ==========================  ============================
+setup, SS / TT / FF (func)      +13.5 / +294.5 / +372.3     +5.0 / +237.9 / +355.4 ps
+hold, SS / TT / FF              +7.8 / +9.7 / +2.8          +19.0 / +11.0 / +5.1 ps
+setup in shift, SS              not read                    +4,396.7 ps (``scan_en``)
+clock slew at TT                56.8 ps                     28.2 ps
+port registers from the mean    41.2 / 42.3 / 43.2          44.7 / 39.9 / 36.9 ps (SS / TT / FF)
+IR drop, VDD / VSS              2.51% / 2.44%               2.51% / 2.45%
+power at TT                     124.82 mW                   126.68 mW
+cell area                       8,083.87 um2                7,999.27 um2
+synthesized cells (ECO'd RTL)   53,794                      53,675
+instances touched               20 of 64,433 (0.03%)        20 of 62,442 (0.03%), macros kept
+nets routed again (sign-off)    not read                    326
+wire length                     911,950 um                  941,887 um
+==============================  ==========================  ============================
+
+The bench ran on the ECO'd netlist in sign-off's ``gatesim`` (24 of 24), the reset run with the
+counter checks and ``zero_dest`` among them. The ECO'd level's own checks (``make
+eco-own-checks``) passed: floorplan (utilization 48.7%, SLVT 15.5% of 59,632 cells, 16 chains of
+343 to 344 flops), clock report (registers' late arrivals at SS without derates 268.4 to 361.1 ps,
+mean 301.4 ps), scan shift (16 chains), touched-instance count, and scan enable timing:
+
+======  ==============  ===========
+Corner  setup (ps)      hold (ps)
+======  ==============  ===========
+SS      +4,396.7        +49.2
+TT      +4,494.1        +49.6
+FF      +4,556.0        +43.2
+======  ==============  ===========
+
+Release run R3
+==============
+
+``make release NUM_CORES=14`` on commit 664db82, on the build folder of the run above (every
+stage's key unchanged, so nothing was built again), from 22:38:51 to 23:27:14 UTC (48 min 23 s),
+exit status 0: the ``--release`` sign-off of both levels side by side (``rename`` on 4 threads,
+``rename_eco`` on 10), the own checks of both levels, and the views of both (GDS, LEF, netlist,
+pin order, the shift SDC, the SPEF of SS and FF, and the Liberty model and SDC of SS, TT and FF,
+each corner in a session of its own). SIGNOFF PASS rename, 30 passed; SIGNOFF PASS rename_eco,
+31 passed; the 16 recorded figures of each report equal, to the digits that runs/signoff.csv
+keeps, those that the ``--record`` runs wrote, and the record check passed 18 of 18 in each. The own checks passed on both levels with the figures above
+(four-state 9 of 9). In the views, the fast Liberty model's ``dispatch_valid`` clock-to-output
+(429 ps at the smallest load) is below the typical (554 ps) and slow (771 ps) ones.
 
 Not done
 ========
 
-- The ECO'd level (E3): layout, sign-off, own checks and views.
-- The netlist runs of the bench: sign-off's ``gatesim`` (22 of 22) ran the bench on B11's netlist,
-  the reset run with the counter checks among them; the ECO'd netlist has not been run.
-- ``make signoff`` was not timed in one piece, and ``make release`` was not run.
+- ``make signoff`` and ``make release`` were not run from an empty build folder for this release:
+  B11 was built by ``make signoff`` up to the detailed route, then by hand (the timing ECO while
+  its script changed) and by ``make`` again from the routed database. Their times from a clean
+  checkout are not measured.
+- The ECO routers' markers (Run E3 above): cause not found; the router's own check was run on
+  three boxes, not on the whole die.

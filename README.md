@@ -15,32 +15,35 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0.1 is in progress: its frozen level is signed off, its ECO'd level is not built.**
-Release 1.0.1 mends the event counters after reset, times `scan_en` in `shift`, reads the SDC
-after the parasitics wherever the flow times, and compares the timing ECO's slack with its
-margins ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). `make signoff` on main builds it
-with main's back end, which release 1.1 began (spare-cell groups, the new tree stage with the
-scan chains taken leaf by leaf, hold repaired to 10 ps at the tree stage and at global route),
-and with M6 derated over the macros for global routing.
+**Release 1.0.1: both levels pass sign-off: `rename` (the frozen design, run B11 with its timing
+ECO) and `rename_eco` (the ECO for integer register 0 on it, run E3).** Release 1.0.1 mends the
+event counters after reset, times `scan_en` in `shift`, reads the SDC after the parasitics
+wherever the flow times, and compares the timing ECO's slack with its margins
+([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). `make signoff` on main builds it with main's
+back end, which release 1.1 began (spare-cell groups, the new tree stage with the scan chains
+taken leaf by leaf, hold repaired to 10 ps at the tree stage and at global route), and with M6
+derated over the macros for global routing.
 
-- **Frozen level, run B11: SIGNOFF PASS rename, 29 passed**, with `--record` (runs/signoff.csv's
-  `rename` rows are B11's). The project's own checks pass on its final database (floorplan, clock
-  report, scan enable timing, scan shift, four-state). Its figures are in the table under Targets.
-  A second run with `--release` on the same database gave SIGNOFF PASS rename, 30 passed, with
-  the record check 18 of 18 against runs/signoff.csv and the release-only fault (a chain flop
-  dropped) failing the floorplan check as it must.
-- **ECO'd level, run E3: not built.** The ECO for integer register 0 stopped at its start
-  (EST-0005), because the timing ECO's router had taken the guides off every net that kept its
-  wires and did not put them back, so the closed database has no global route to estimate from.
-  `flow/scripts/eco_route.tcl` now puts them back, but that change was made after B11's timing
-  ECO ran, so `make` runs B11's timing ECO again before the ECO'd level, and neither has been run
-  with it. runs/signoff.csv's `rename_eco` rows are still release 1.0's (E2).
+- **Frozen level, run B11: SIGNOFF PASS rename**, 29 passed with `--record` and 30 passed with
+  `--release` (record 18 of 18 against runs/signoff.csv, faults 4 of 4, the release-only fault
+  among them).
+- **ECO'd level, run E3: SIGNOFF PASS rename_eco**, 30 passed with `--record` and 31 passed with
+  `--release` (record 18 of 18, faults 2 of 2). 20 of 62,442 instances touched (0.03%), every
+  macro kept.
+- Both modes at the SS, TT and FF corners; `signoff/pending` is empty. The project's own checks
+  pass on both final databases (floorplan, clock report, scan enable timing, scan shift,
+  four-state; touched-instance count on the ECO'd one). Figures are in the table under Targets.
+- Both `--release` runs, the own checks and the views of both levels come from one `make release
+  NUM_CORES=14` on the build folder that held the routed database (run R3, 48 min 23 s, in the
+  record). `make signoff` has not been timed in one piece from an empty build folder for this
+  release.
 - The detailed router ended by itself with no marker after pass 7 (1 h 37 min on 14 threads).
-  `make signoff` has not been timed in one piece, because the run was stopped at the timing ECO
-  and started again.
+  The ECO routers (the timing ECO's and the ECO for integer register 0's) end with markers that
+  their own check did not find on the written databases where it was run (three small boxes) and
+  that sign-off's routing, DRC and LVS checks do not report (Open items).
 
-Release 1.0 (commit e5392fc) is the last release with both levels signed off. To rebuild it,
-check out its commit and run its release:
+Release 1.0.1 is rebuilt from a clean checkout by `make release NUM_CORES=14` (not timed for this release;
+Use below). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
 
     git checkout e5392fc
     make release NUM_CORES=14
@@ -105,33 +108,34 @@ clock 3.6 ps later ([runs/eco_zero_dest.rst](runs/eco_zero_dest.rst)).
 
 ## Targets
 
-Release 1.0.1's frozen level is run B11 (RTL 0c32891, flow ba35a36 with the ECO route's guides put back afterwards, record
-[runs/release_1_0_1.rst](runs/release_1_0_1.rst)): `signoff run --record` and `--release` on its final
-database, and the own checks on the same database. Release 1.0's columns are run B10 with its timing ECO
-and run E2 on it (commit e5392fc), each with `--record` and `--release`.
+Release 1.0.1's levels are run B11 (RTL 0c32891, flow 8f2fa86) and run E3, the ECO for integer
+register 0 on it (record [runs/release_1_0_1.rst](runs/release_1_0_1.rst)): `signoff run --record`
+and `--release` on each final database, and the own checks on the same databases. Release 1.0's
+columns are run B10 with its timing ECO and run E2 on it (commit e5392fc), each with `--record`
+and `--release`.
 
-| Target | Specification | Release 1.0.1 frozen (B11) | Release 1.0 frozen (B10) | Release 1.0 ECO'd (E2) |
-|---|---|---|---|---|
-| Throughput | 10 uops per cycle | 10 (sign-off bench) | 10 (sign-off bench) | 10 |
-| Decode to dispatch | at most 7 cycles | 6 | 6 | 6 |
-| Flush to first renamed group | at most 9 cycles | 8 | 8 | 8 |
-| Setup, SS / TT / FF | 0 or better | +4.9 / +237.6 / +355.1 ps (func); shift over 4.39 ns, `scan_en` included | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
-| Hold, both modes, SS / TT / FF | 0 or better | +18.9 / +10.7 / +5.1 ps | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
-| `scan_en` at SE and test-enable pins, shift (own) | 0 or better | setup +4,395.9 ps (SS), hold +49.3 (SS), +48.6 (TT), FF in the record | not timed | not timed |
-| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
-| Clock slew at TT | at most 60 ps | 28.2 ps | 56.8 ps | 56.8 ps |
-| Port registers' clock arrival from the mean (sign-off) | within 62.5 ps | 60.1 ps (worst corner) | 37.9 / 39.4 / 40.5 ps (SS / TT / FF) | 41.2 / 42.3 / 43.2 ps |
-| IR drop, bumps as sources | at most 3% per rail | 2.51% (worst rail) | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
-| Routing, DRC, LVS | clean | router ended with 0 markers; sign-off routing, DRC (judged rules) and LVS pass | the same | the same |
-| Power | (reported) | 126.66 mW at TT on the workload | 124.78 mW | 124.82 mW |
-| Cells | about 50,000 | 53,733 synthesized; 59,612 placed less taps and fillers, 54 spare groups among them | 53,921 synthesized; 61,603 placed (4,809 hold cells) | 53,794 synthesized; 61,623 placed |
-| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | 35,303.8 um2 | the same outline ([frozen]) |
-| Utilization over the L-shaped core | 46% at RTL freeze | 48.7% (own check) | 49.0% (own check) | 49.0% |
-| SLVT share | at most 32% of cells | 15.4% (own check) | 14.8% (own check) | 14.8% |
-| Scan chains and shift | 16 chains | 16 of 343 to 344 flops (own) | 16 of 343 to 344 flops, all shift (own) | the same |
-| Wire length | (reported) | 941,381 um | 909,971 um | 911,950 um |
-| Instances touched by the ECO | at most 2% | not built | — | 20 of 64,433 (0.03%), macros kept |
-| `make signoff` from a clean checkout | within 4 hours | not timed in one piece | 3 h 32 min 31 s (R2): met | (in the same run) |
+| Target | Specification | Release 1.0.1 frozen (B11) | Release 1.0.1 ECO'd (E3) | Release 1.0 frozen (B10) | Release 1.0 ECO'd (E2) |
+|---|---|---|---|---|---|
+| Throughput | 10 uops per cycle | 10 (sign-off bench) | 10 | 10 (sign-off bench) | 10 |
+| Decode to dispatch | at most 7 cycles | 6 | 6 | 6 | 6 |
+| Flush to first renamed group | at most 9 cycles | 8 | 8 | 8 | 8 |
+| Setup, SS / TT / FF | 0 or better | +4.9 / +237.6 / +355.1 ps (func); shift over 4.39 ns, `scan_en` included | +5.0 / +237.9 / +355.4 ps; shift over 4.39 ns | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
+| Hold, both modes, SS / TT / FF | 0 or better | +18.9 / +10.7 / +5.1 ps | +19.0 / +11.0 / +5.1 ps | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
+| `scan_en` at SE and test-enable pins, shift, SS / TT / FF (own) | 0 or better | setup +4,395.9 / +4,492.7 / +4,555.1 ps, hold +49.3 / +48.6 / +42.4 ps | setup +4,396.7 / +4,494.1 / +4,556.0 ps, hold +49.2 / +49.6 / +43.2 ps | not timed | not timed |
+| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 318.2 ps at SS) | 0 misses (worst 317.6 ps at SS) | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
+| Clock slew at TT | at most 60 ps | 28.2 ps | 28.2 ps | 56.8 ps | 56.8 ps |
+| Port registers' clock arrival from the mean (sign-off, func) | within 62.5 ps | 45.6 / 40.5 / 37.5 ps (SS / TT / FF) | 44.7 / 39.9 / 36.9 ps | 37.9 / 39.4 / 40.5 ps | 41.2 / 42.3 / 43.2 ps |
+| IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.45% | VDD 2.51%, VSS 2.45% | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
+| Routing, DRC, LVS | clean | sign-off routing, DRC (judged rules) and LVS pass; detailed router ended with 0 markers | the same (the ECO's router reported markers that its own check does not find, Open items) | the same | the same |
+| Power | (reported) | 126.66 mW at TT on the workload | 126.68 mW | 124.78 mW | 124.82 mW |
+| Cells | about 50,000 | 53,733 synthesized; 59,612 placed less taps and fillers, 54 spare groups among them | 53,675 synthesized (ECO'd RTL); 59,632 placed | 53,921 synthesized; 61,603 placed (4,809 hold cells) | 53,794 synthesized; 61,623 placed |
+| Die area (bounding box) | at most 35,304 um2 | 35,303.8 um2 | the same outline ([frozen]) | 35,303.8 um2 | the same outline ([frozen]) |
+| Utilization over the L-shaped core | 46% at RTL freeze | 48.7% (own check) | 48.7% | 49.0% (own check) | 49.0% |
+| SLVT share | at most 32% of cells | 15.4% (own check) | 15.5% | 14.8% (own check) | 14.8% |
+| Scan chains and shift | 16 chains | 16 of 343 to 344 flops, all shift (own) | the same | 16 of 343 to 344 flops, all shift (own) | the same |
+| Wire length | (reported) | 941,381 um | 941,887 um | 909,971 um | 911,950 um |
+| Instances touched by the ECO | at most 2% | — | 20 of 62,442 (0.03%), macros kept | — | 20 of 64,433 (0.03%), macros kept |
+| `make signoff` from a clean checkout | within 4 hours | not timed in one piece | (in the same run) | 3 h 32 min 31 s (R2): met | (in the same run) |
 
 The own clock report (`make clock-report`) gives each database's insertion delays; the frozen
 database's are in [doc/integration.rst](doc/integration.rst).
@@ -164,22 +168,23 @@ estimates from placement or global-route parasitics, not sign-off's.
 
 Release 1.0.1 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)):
 
-- **The ECO'd level is not built** (above). Its inputs are the frozen level's database with every
-  net's guides, which B11's timing ECO did not keep. The ECO'd copy of the RTL passes its bench
-  (15 of 15, with the counter checks in the reset run), but no layout, sign-off or own check of
-  the ECO'd level exists for release 1.0.1.
-- **The timing ECO's router.** After the ECO's repair it reported 877 markers after every one of
-  its 64 passes, on nets that kept their wires all over the block, and the stage wrote its
-  database anyway. Sign-off's routing, DRC and LVS checks pass on that database, and the router's
-  own check found none of a sample of the markers there, but why the ECO's router reports them
-  was not found.
-- **Thin figures.** Setup is +4.9 ps at SS and hold +5.1 ps at FF, the timing ECO's margins. The
-  port registers lie within 60.1 ps of the mean clock arrival against the 62.5 ps allowed (B10:
-  40.5 ps), and the registers' late arrivals at SS without derates span 268.1 to 360.6 ps (92.4
-  ps; B10 79.4 ps; own clock report). Power is 126.66 mW at TT (B10 124.78 mW).
+- **The ECO routers' markers.** The timing ECO's router reports 877 markers after every pass from
+  its fifth to its 64th on nets that kept their wires all over the block, and the router of the
+  ECO for integer register 0 reports 67 after each of its last 42 passes (10 of them shorts, two
+  with VSS); each stage writes its database anyway. The router's own check
+  (`drt::check_drc`) on the written databases found none of the markers in the boxes where it
+  was run (a few um square each, one on the timing ECO's database and two on the ECO'd one), and
+  sign-off's routing (0 shorts, 0 rule violations), DRC and LVS checks pass on both. Why the ECO
+  routers report them was not found, and the whole die was not checked with the router's check.
+- **Thin figures.** Setup is +4.9 ps at SS and hold +5.1 ps at FF on both levels, the timing
+  ECO's margins. The worst data slew is 318.2 ps at SS against 320 ps. The registers' late
+  arrivals at SS without derates span 268.1 to 360.6 ps (92.4 ps; B10 79.4 ps; own clock
+  report). Power is 126.66 mW at TT (B10 124.78 mW).
 - The timing ECO reads its worst slacks from the worst path, because the timer's worst-slack
   record went stale after `replace_cell`. The total negative slack that it prints after the swaps
   comes from the same record and is wrong there (nothing is decided on it).
+- `make signoff` and `make release` of release 1.0.1 have not been timed from an empty build
+  folder (run R3 started from the routed database).
 
 Release 1.1, from its trials so far ([runs/release_1_1.rst](runs/release_1_1.rst)):
 
