@@ -7,9 +7,9 @@ corner with 5% OCV, 10% on the macros and 40 ps of uncertainty, with ideal clock
 clock tree and propagated clocks after it. Hold is read after the tree at the corner named.
 DRC and IR are not judged before routing, so those columns read "not run". The records below the table give the cause and the fix.
 
-=======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+======== ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 Run      RTL          Stage         Setup WNS / TNS (ps)  Hold WNS (ps)  Overflow      DRC      Area um2  Cells         Util (L)  Record
-=======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+======== ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 S1       71dfce0      synthesis     not timed             not run        not run       not run  11,884    53,312        not run   trial_placement
 P1       71dfce0      placement     +65.8 / 0             not run        not run       not run  not kept  not kept      not kept  trial_placement
 P2       e064b98      placement     -819 / -1,426,571     not run        not run       not run  not kept  not kept      not kept  trial_placement
@@ -86,7 +86,7 @@ E3 DR    0c32891+ECO  ECO route     +5.0 / 0              +5.1 fast      not rea
 E3 SO    0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     release_1_0_1
 R3 SO    0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     release_1_0_1
 R3E SO   0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     release_1_0_1
-=======  ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
+======== ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
 L-shaped core for P3. Cells count standard cells and macros; P3's count excludes the 2,785 taps.

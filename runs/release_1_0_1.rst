@@ -25,14 +25,14 @@ one flop (5,503 scan flops).
 The reset run of the testbench (``+test=reset``) now also reads the counters after resets of one
 and three cycles:
 
-======================================================  ===========  ===========  ========
-Case                                                    Register     Before       After
-======================================================  ===========  ===========  ========
-``decode_valid`` only in the cycle that ends at X       0x2D, X+16   1            0
-decode presents a group from R+1 through the fill       0x2D, X+16   16           15
-reset high only in the cycle that ends at F1 of a flush 0x2E, X+16   1            0
-reset under each R0 stall (one cycle)                   0x29-0x2C    1 each       0
-======================================================  ===========  ===========  ========
+========================================================  ===========  ===========  ========
+Case                                                      Register     Before       After
+========================================================  ===========  ===========  ========
+``decode_valid`` only in the cycle that ends at X         0x2D, X+16   1            0
+decode presents a group from R+1 through the fill         0x2D, X+16   16           15
+reset high only in the cycle that ends at F1 of a flush   0x2E, X+16   1            0
+reset under each R0 stall (one cycle)                     0x29-0x2C    1 each       0
+========================================================  ===========  ===========  ========
 
 "Before" is the bench on the RTL before the change, where the reset run failed with
 ``BENCH FAIL edge 1448: register 0x2d read 0x00000001, expected 0x00000000``. Undoing either
@@ -306,6 +306,29 @@ TT      +4,494.1        +49.6
 FF      +4,556.0        +43.2
 ======  ==============  ===========
 
+The router's check over the whole die
+=====================================
+
+``drt::check_drc`` was run in 16 tiles (4 by 4) over the die on three databases: the routing
+stage's (``5_route.odb``, after whose pass 7 the router reported no marker), B11's final database
+and E3's. It finds none of the 877 markers that the timing ECO's router reported, nor any of the
+67 of E3's router, on the databases that those stages wrote. It finds others on all three:
+
+==========================  ======  =========================================================
+Database                    Marker  Against the one before
+==========================  ======  =========================================================
+routing stage (B11)         1,112   714 end-of-line keep-out, 168 spacing, 99 corner spacing,
+                                    90 end-of-line spacing, 40 minimum width, 1 short
+B11 final (timing ECO)      1,114   7 new, 5 gone
+E3 final                    1,120   15 new, 9 gone (M2, M3 and M5, at nets routed again)
+==========================  ======  =========================================================
+
+The short lies between ``core.map.restore_fp[6]`` and the FP checkpoint macro's pin on M4 at x
+77.3 um, y 59.8 um. Sign-off's routing check (0 shorts, 0 rule violations), its DRC (the judged
+rules, on its windows) and LVS (0 shorts, 0 opens) pass on both final databases. Why the router's
+reports, its check and sign-off disagree was not found. A check of the whole die in one piece took
+over 45 GB and was stopped by the kernel; a tile of 47 um took 5.5 GB and about 20 s.
+
 Release run R3
 ==============
 
@@ -327,5 +350,5 @@ Not done
   B11 was built by ``make signoff`` up to the detailed route, then by hand (the timing ECO while
   its script changed) and by ``make`` again from the routed database. Their times from a clean
   checkout are not measured.
-- The ECO routers' markers (Run E3 above): cause not found; the router's own check was run on
-  three boxes, not on the whole die.
+- The ECO routers' markers (Run E3 above, and the router's check over the whole die below): cause
+  not found.

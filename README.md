@@ -39,8 +39,9 @@ derated over the macros for global routing.
   release.
 - The detailed router ended by itself with no marker after pass 7 (1 h 37 min on 14 threads).
   The ECO routers (the timing ECO's and the ECO for integer register 0's) end with markers that
-  their own check did not find on the written databases where it was run (three small boxes) and
-  that sign-off's routing, DRC and LVS checks do not report (Open items).
+  their own check does not find on the written databases and that sign-off's routing, DRC and
+  LVS checks do not report; that check finds others, on the routing stage's database too (Open
+  items).
 
 Release 1.0.1 is rebuilt from a clean checkout by `make release NUM_CORES=14` (not timed for this release;
 Use below). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
@@ -171,11 +172,16 @@ Release 1.0.1 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)):
 - **The ECO routers' markers.** The timing ECO's router reports 877 markers after every pass from
   its fifth to its 64th on nets that kept their wires all over the block, and the router of the
   ECO for integer register 0 reports 67 after each of its last 42 passes (10 of them shorts, two
-  with VSS); each stage writes its database anyway. The router's own check
-  (`drt::check_drc`) on the written databases found none of the markers in the boxes where it
-  was run (a few um square each, one on the timing ECO's database and two on the ECO'd one), and
-  sign-off's routing (0 shorts, 0 rule violations), DRC and LVS checks pass on both. Why the ECO
-  routers report them was not found, and the whole die was not checked with the router's check.
+  with VSS); each stage writes its database anyway. The router's own check (`drt::check_drc`, in
+  16 tiles over the whole die) finds none of those markers on the written databases. It finds
+  instead about 1,100 markers on each database, the routing stage's too, after whose pass 7 the
+  router itself reported none: 1,112 there (714 end-of-line keep-out, 168 spacing, 99 corner
+  spacing, 90 end-of-line spacing, 40 minimum width, and one short between
+  `core.map.restore_fp[6]` and the pin of the checkpoint's FP macro), 1,114 after the timing ECO
+  (7 new, 5 gone) and 1,120 after the ECO for integer register 0 (15 new, 9 gone, at the rerouted
+  nets). Sign-off's routing (0 shorts, 0 rule violations), DRC (the judged rules, on its windows)
+  and LVS checks pass on both final databases. Why the router's reports and its check disagree was
+  not found.
 - **Thin figures.** Setup is +4.9 ps at SS and hold +5.1 ps at FF on both levels, the timing
   ECO's margins. The worst data slew is 318.2 ps at SS against 320 ps. The registers' late
   arrivals at SS without derates span 268.1 to 360.6 ps (92.4 ps; B10 79.4 ps; own clock
