@@ -194,6 +194,9 @@ timed endpoints                 27,982                  33,966
 wire length                     909,971 um              941,381 um
 ==============================  ======================  ======================
 
+Sign-off's ``gatesim`` (22 of 22) ran the bench on B11's synthesized and final netlists, the
+reset run with the counter checks among them (``final/test=reset``).
+
 The port registers' figure that this record and the README gave for B11 before, 60.1 ps
 against 62.5 ps, was the ``shift`` mode's (all 5,503 registers, 500 ps allowed); ``func``'s,
 against the 62.5 ps bar, are those in the table.
@@ -292,8 +295,8 @@ nets routed again (sign-off)    not read                    326
 wire length                     911,950 um                  941,887 um
 ==============================  ==========================  ============================
 
-The bench ran on the ECO'd netlist in sign-off's ``gatesim`` (24 of 24), the reset run with the
-counter checks and ``zero_dest`` among them. The ECO'd level's own checks (``make
+Sign-off's ``gatesim`` (24 of 24) ran the bench on the ECO'd synthesized and final netlists,
+the reset run with the counter checks and ``zero_dest`` among them. The ECO'd level's own checks (``make
 eco-own-checks``) passed: floorplan (utilization 48.7%, SLVT 15.5% of 59,632 cells, 16 chains of
 343 to 344 flops), clock report (registers' late arrivals at SS without derates 268.4 to 361.1 ps,
 mean 301.4 ps), scan shift (16 chains), touched-instance count, and scan enable timing:
