@@ -43,7 +43,7 @@ KEY_FILES_route = flow/scripts/route.tcl
 KEY_SETTINGS_route = $(ROUTE_END_ITER)
 KEY_FILES_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	flow/constraints/rename.sdc
-KEY_SETTINGS_eco = $(ROUTE_END_ITER) $(ECO_ROUNDS)
+KEY_SETTINGS_eco = $(ROUTE_END_ITER)
 KEY_FILES_finish = flow/scripts/finish.tcl
 
 $(BACKEND_STAMPS)/stitch.key: $(STAMPS)/place.key
@@ -95,24 +95,10 @@ $(BACKEND_BUILD)/5_route.odb: $(BACKEND_STAMPS)/route.key | $(BACKEND_BUILD)/5_1
 		ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Timing ECO on the routed database
-# The ECO runs in rounds of flow/scripts/eco.tcl, each on the database and extraction that the one
-# before it wrote, until a round's own extraction meets every margin ("clean") or ECO_ROUNDS rounds
-# have run. The last round's database is the stage's. Where the last round is still "unmet", the
-# stage says so and goes on, and sign-off judges the database.
-ECO_ROUNDS ?= 3
 $(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.key | $(BACKEND_BUILD)/5_route.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco_extract.tcl) RUN_LOG_NAME_STEM=5_3_eco_extract
-	rm -f $(BACKEND_BUILD)/5_3_eco_round*
-	round=1; while :; do \
-	  $(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_round$$round \
-	    ECO_ROUND=$$round ECO_ROUTE_TCL=$(call snapshot,eco_route.tcl) ROUTE_END_ITER=$(ROUTE_END_ITER) || exit 1; \
-	  verdict=$$(cat $(BACKEND_BUILD)/5_3_eco_round$$round.status) || exit 1; \
-	  case "$$verdict" in clean|unmet) ;; *) echo "eco: round $$round wrote no verdict"; exit 1;; esac; \
-	  if [ "$$verdict" = clean ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
-	  round=$$((round + 1)); \
-	done; \
-	echo "eco: $$round rounds, the last one $$verdict"; \
-	cp $(BACKEND_BUILD)/5_3_eco_round$$round.odb $@
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
+		ECO_ROUTE_TCL=$(call snapshot,eco_route.tcl) ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Final database, netlist and parasitics
 $(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_3_eco.odb

@@ -2,35 +2,12 @@
 
 # The routed database is extracted, and the last setup misses at the slow corner and hold misses
 # at the fast corner are first repaired by swapping cells to another threshold-voltage flavour of
-# the same layout, which needs no routing. What is left (setup, hold, slew and capacitance misses
-# at both corners) is repaired with cells placed in the gaps, and only the nets whose pins changed
-# or moved, and the signal nets of the routing stage's last markers, are routed again. With
-# nothing left to repair and no marker the database is written with its wires unchanged.
-#
-# The stage runs in rounds (flow/backend.mk), each a session of this script: round 1 starts from
-# the routed database and its extraction, and each later round from the database and the
-# extraction that the round before it wrote. A round that repaired and routed extracts its result
-# and judges it on that extraction; where a figure is still under its margin, the next round
-# starts from there. Each round writes its verdict to 5_3_eco_roundN.status: "clean" when its
-# written database meets every margin on its own extraction, "unmet" when it does not.
+# the same layout, which needs no routing. What is left (setup, hold, slew and capacitance misses at both corners) is repaired
+# with cells placed in the gaps, and only the nets whose pins changed or moved, and the signal
+# nets of the routing stage's last markers, are routed again. With nothing left to repair and no
+# marker the database is written with its wires unchanged.
 set_thread_count $::env(NUM_CORES)
-set round $::env(ECO_ROUND)
-if {![string is integer -strict $round] || $round < 1} {
-  error "eco: ECO_ROUND must be a round number from 1, not '$round'"
-}
-set objects $::env(OBJECTS_DIR)
-if {$round == 1} {
-  set start_db $::env(RESULTS_DIR)/5_route.odb
-  set spef $objects/5_3_eco_start.spef
-} else {
-  set start_db $::env(RESULTS_DIR)/5_3_eco_round[expr {$round - 1}].odb
-  set spef $objects/5_3_eco_round[expr {$round - 1}].spef
-}
-set tag 5_3_eco_round$round
-set out_db $::env(RESULTS_DIR)/$tag.odb
-set status_file $::env(RESULTS_DIR)/$tag.status
-file delete -force $status_file
-read_db $start_db
+read_db $::env(RESULTS_DIR)/5_route.odb
 # Every legalization keeps a free site on either side of each cell, as placement did.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -83,8 +60,9 @@ proc report_corners {stage} {
 # session of its own (flow/scripts/eco_extract.tcl), and this one reads its SPEF and extracts only
 # after the database is written. Each corner reads its own copy with -corner, so that the fast
 # corner is not timed with the slow one's wires.
+set spef $::env(OBJECTS_DIR)/5_3_eco_start.spef
 if {![file exists $spef]} {
-  error "eco: the start database's extraction $spef is missing"
+  error "eco: the routed database's extraction $spef is missing"
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -104,81 +82,58 @@ report_corners eco_start
 # Margins
 # Sign-off extracts the layout itself. The ECO repairs to 5 ps of setup and 5 ps of hold, which
 # covers the small gap between the two extractions without buffering paths that already pass.
-# Slew and capacitance are repaired to 5% under each pin's limit: a pin over 95% of its limit
-# counts as under the margin, and repair_design is given the same margin.
 set setup_margin 5
 set hold_margin 5
-set slew_margin 5
-set cap_margin 5
-# The worst pin's slack over its limit, as a percentage of that limit, for slew and capacitance,
-# with the number of pins over their limits
-proc electrical_figures {} {
-  return [list [expr {100.0 * [sta::max_slew_check_slack_limit]}] [sta::max_slew_violation_count] \
-    [expr {100.0 * [sta::max_capacitance_check_slack_limit]}] [sta::max_capacitance_violation_count]]
-}
-proc report_electrical {stage} {
-  lassign [electrical_figures] slew_room slew_misses cap_room cap_misses
-  puts [format "%s: worst slew %.1f ps of %.1f ps (%.1f%% to spare), %d pins over; worst capacitance\
-    %.2f%% to spare, %d pins over" $stage \
-    [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit] \
-    $slew_room $slew_misses $cap_room $cap_misses]
-  return [list $slew_room $cap_room]
-}
-report_electrical eco_start
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $cap_misses capacitance misses"
 # The routing stage's last markers
 # The router's final report names the nets of each marker it could not clear. Every signal net
 # named there loses its wires and is routed again below with the touched nets. A line that is
 # neither a marker's type, its sources nor its box, or a net that is not in the database, stops
 # the stage, so that an unread report never passes as a clean route.
-# Only round 1 reads them; a later round starts from a database whose marker nets were routed again.
 set route_report $reports/5_route_drc.rpt
-if {$round > 1} {
-  set route_report ""
-} elseif {![file exists $route_report]} {
+if {![file exists $route_report]} {
   error "eco: the routing stage's marker report $route_report is missing"
 }
 set route_markers 0
 set marker_nets {}
-if {$route_report ne ""} {
-  set handle [open $route_report]
-  while {[gets $handle line] >= 0} {
-    set line [string trim $line]
-    if {$line eq ""} continue
-    if {[string match "violation type:*" $line]} {
-      incr route_markers
-    } elseif {[string match "srcs:*" $line]} {
-      foreach source [lrange [split $line] 1 end] {
-        if {$source eq ""} continue
-        if {![string match net:* $source]} continue
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {"\\" ""} $name]]
-        }
-        if {$net eq "NULL"} {
-          close $handle
-          error "eco: marker net $name of $route_report is not in the database"
-        }
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set marker_nets [$net getName] $net
+set handle [open $route_report]
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[string match "violation type:*" $line]} {
+    incr route_markers
+  } elseif {[string match "srcs:*" $line]} {
+    foreach source [lrange [split $line] 1 end] {
+      if {$source eq ""} continue
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
       }
-    } elseif {![string match "bbox =*" $line]} {
-      close $handle
-      error "eco: unread line in $route_report: $line"
+      if {$net eq "NULL"} {
+        close $handle
+        error "eco: marker net $name of $route_report is not in the database"
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set marker_nets [$net getName] $net
     }
+  } elseif {![string match "bbox =*" $line]} {
+    close $handle
+    error "eco: unread line in $route_report: $line"
   }
-  close $handle
 }
-if {$route_report ne ""} {
-  puts "eco: routing stage left $route_markers markers on [dict size $marker_nets] signal nets"
-}
+close $handle
+puts "eco: routing stage left $route_markers markers on [dict size $marker_nets] signal nets"
 
 # Hold by threshold-voltage swap
 # The kit's three flavours of a cell (SLVT, LVT, RVT) have one layout but for the implant layers:
 # their LEF views differ in nothing else, pins, obstructions and size included. A cell swapped to
 # another flavour therefore keeps every wire and access point and needs no routing. Each hold miss
 # at the fast corner is repaired this way first, in two phases, each of up to three rounds over
-# the misses left. Every swap is written to 5_3_eco_roundN_vt_swaps.rpt, and what the swaps cannot repair
+# the misses left. Every swap is written to 5_3_eco_vt_swaps.rpt, and what the swaps cannot repair
 # goes to the buffering repair and the router below.
 #
 # Data paths: the cells of the miss's path, from the endpoint back to the launching register, are
@@ -302,7 +257,7 @@ proc setup_work {setup_margin} {
 # Swap for setup first
 # A setup miss left by the route is mended the same way, one flavour faster along its data path, so
 # that it needs no routing either. A swap is kept under the same rule as for the hold misses.
-set swap_report [open $reports/${tag}_vt_swaps.rpt w]
+set swap_report [open $reports/5_3_eco_vt_swaps.rpt w]
 set swaps(setup) 0
 for {set round 1} {$round <= 3} {incr round} {
   set work [setup_work $setup_margin]
@@ -376,27 +331,13 @@ foreach phase {data clock} {
 }
 close $swap_report
 lassign [report_corners eco_after_swaps] worst_setup worst_hold
-lassign [report_electrical eco_after_swaps] slew_room cap_room
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
 
-# Write the round's verdict
-proc write_status {verdict} {
-  global status_file round
-  set handle [open $status_file w]
-  puts $handle $verdict
-  close $handle
-  puts "eco: round $round $verdict"
-}
-proc margins_met {setup hold slew_room cap_room} {
-  global setup_margin hold_margin slew_margin cap_margin
-  return [expr {$setup >= $setup_margin && $hold >= $hold_margin && $slew_room >= $slew_margin && \
-    $cap_room >= $cap_margin}]
-}
-
-if {[margins_met $worst_setup $worst_hold $slew_room $cap_room] && $route_markers == 0} {
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $slew_misses == 0 && \
+    $cap_misses == 0 && $route_markers == 0} {
   puts "eco: nothing left to repair by buffering or routing"
-  write_db $out_db
-  file copy -force $spef $objects/$tag.spef
-  write_status clean
+  write_db $::env(RESULTS_DIR)/5_3_eco.odb
   exit
 }
 
@@ -426,7 +367,7 @@ foreach inst [$block getInsts] {
 # capacitance come first, then setup, then hold with the kit's hold buffers freed.
 remove_fillers
 global_route -start_incremental
-repair_design -verbose -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $hold_cells
@@ -512,7 +453,7 @@ puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $nei
 
 # Route the touched nets
 # The router is handed only the nets without wires (flow/scripts/eco_route.tcl).
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ROUTE_END_ITER, as in the routing stage, stops the router after the pass of that number.
@@ -521,22 +462,19 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
 source $::env(ECO_ROUTE_TCL)
-set eco_markers [eco_detailed_route eco $reports/${tag}_drc.rpt $drt_args]
+set eco_markers [eco_detailed_route eco $reports/5_3_eco_drc.rpt $drt_args]
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
 
 # Time the result on a fresh extraction, after the database is written
-# The next round, if any, starts from this database and this extraction.
-write_db $out_db
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $objects/$tag.spef
+set spef $::env(OBJECTS_DIR)/5_3_eco_end.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-lassign [report_corners eco_end] worst_setup worst_hold
-lassign [report_electrical eco_end] slew_room cap_room
-report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.rpt
-write_status [expr {[margins_met $worst_setup $worst_hold $slew_room $cap_room] ? "clean" : "unmet"}]
+report_corners eco_end
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
