@@ -86,6 +86,9 @@ E3 DR    0c32891+ECO  ECO route     +5.0 / 0              +5.1 fast      not rea
 E3 SO    0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     release_1_0_1
 R3 SO    0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     release_1_0_1
 R3E SO   0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     release_1_0_1
+B12 CTS  0c32891      clock tree    +18.0 / 0             +9.0 fast      not run       not run  not read  not read      not read  slew_eco_rounds
+B12 GR   0c32891      global route  +5.3 / 0              +10.0 fast     0             not run  not read  not read      not read  slew_eco_rounds
+B12 DR   0c32891      route         -17.7 / -59.5         +0.7 fast      not read      0        not read  not read      not read  slew_eco_rounds
 ======== ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -139,3 +142,8 @@ router's check does not find on the written database (release_1_0_1). E3 SO is i
 sign-off. R3 is ``make release NUM_CORES=14`` on the build folder that held B11 and E3 (48 min
 23 s, nothing rebuilt), whose R3 SO and R3E SO rows are its ``--release`` sign-off runs; every
 recorded figure equals B11 SO's and E3 SO's.
+B12 is ``make signoff`` on a clean clone of f4c6cfc with the default 8 threads; its DR row is the
+timing ECO's start extraction, with the routing stage's router's own marker count. Its ECO was
+killed before its end (out of memory), so it has no later row. The trial ECO in rounds on B12's
+routed database (commit 20e99bb, backed out) had not ended its first round when it was stopped,
+so it has no row.

@@ -15,12 +15,24 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Open: `make signoff` with the default 8 threads fails sign-off on slew.** From a clean
+checkout of f4c6cfc, with `NUM_CORES` at its default of 8, it failed sign-off's slew check at SS
+in both modes on two machines elsewhere: `wire13116/A` 359.4 ps and
+`core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps, against 320 ps (misses). Main's flow is
+still that commit's. Here the same build (run B12) gave B11's figures at every stage up to the
+timing ECO's router, whose session was then killed (out of memory), so the failure was not
+repeated and its cause is not shown. The timing ECO writes its database whatever slew its own end
+extraction reads. A timing ECO in rounds, each judged on its own extraction with slew held 5%
+under the limit (commit 20e99bb), had not ended its first round after 1 h 40 min on B12's route
+and was backed out. Record: [runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst). The
+sign-off below was made with `NUM_CORES=14`.
+
 **Release 1.0.1: both levels pass sign-off: `rename` (the frozen design, run B11 with its timing
 ECO) and `rename_eco` (the ECO for integer register 0 on it, run E3).** Release 1.0.1 mends the
 event counters after reset, times `scan_en` in `shift`, reads the SDC after the parasitics
 wherever the flow times, and compares the timing ECO's slack with its margins
-([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). `make signoff` on main builds it with main's
-back end, which release 1.1 began (spare-cell groups, the new tree stage with the scan chains
+([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). It was built with the back end of commit
+f4c6cfc, which release 1.1 began (spare-cell groups, the new tree stage with the scan chains
 taken leaf by leaf, hold repaired to 10 ps at the tree stage and at global route), and with M6
 derated over the macros for global routing.
 
@@ -43,8 +55,10 @@ derated over the macros for global routing.
   LVS checks do not report; that check finds others, on the routing stage's database too (Open
   items).
 
-Release 1.0.1 is rebuilt from a clean checkout by `make release NUM_CORES=14` (not timed for this release;
-Use below). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
+Release 1.0.1 is rebuilt from a clean checkout of commit f4c6cfc by `make release NUM_CORES=14`
+(not timed for this release; Use below). With the default of 8 threads, a clean build of that
+commit failed sign-off on slew elsewhere (above); here every stage up to the timing ECO's router
+gave B11's figures on 8 threads too (run B12). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
 
     git checkout e5392fc
     make release NUM_CORES=14
@@ -123,7 +137,7 @@ and `--release`.
 | Setup, SS / TT / FF | 0 or better | +4.9 / +237.6 / +355.1 ps (func); shift over 4.39 ns, `scan_en` included | +5.0 / +237.9 / +355.4 ps; shift over 4.39 ns | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
 | Hold, both modes, SS / TT / FF | 0 or better | +18.9 / +10.7 / +5.1 ps | +19.0 / +11.0 / +5.1 ps | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
 | `scan_en` at SE and test-enable pins, shift, SS / TT / FF (own) | 0 or better | setup +4,395.9 / +4,492.7 / +4,555.1 ps, hold +49.3 / +48.6 / +42.4 ps | setup +4,396.7 / +4,494.1 / +4,556.0 ps, hold +49.2 / +49.6 / +43.2 ps | not timed | not timed |
-| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 318.2 ps at SS) | 0 misses (worst 317.6 ps at SS) | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
+| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 318.2 ps at SS); the same commit built on 8 threads elsewhere: 2 misses at SS, worst 359.4 ps (miss) | 0 misses (worst 317.6 ps at SS) | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
 | Clock slew at TT | at most 60 ps | 28.2 ps | 28.2 ps | 56.8 ps | 56.8 ps |
 | Port registers' clock arrival from the mean (sign-off, func) | within 62.5 ps | 45.6 / 40.5 / 37.5 ps (SS / TT / FF) | 44.7 / 39.9 / 36.9 ps | 37.9 / 39.4 / 40.5 ps | 41.2 / 42.3 / 43.2 ps |
 | IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.45% | VDD 2.51%, VSS 2.45% | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
@@ -166,6 +180,20 @@ estimates from placement or global-route parasitics, not sign-off's.
 | ECO: coupling added to any clock net | 3.8 fF (E2) | not run | open, 1 fF asked |
 
 ## Open items and known weaknesses
+
+Main after release 1.0.1 ([runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst)):
+
+- **Slew on 8 threads (miss).** Commit f4c6cfc built with the default 8 threads failed
+  sign-off's slew check at SS in both modes: `wire13116/A` 359.4 ps and
+  `core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps against 320 ps (two machines elsewhere).
+  Here the same build (B12) gave B11's figures up to the timing ECO's router; that ECO was then
+  killed (out of memory beside a trial of another ECO), so the failure was not repeated and its
+  cause is not shown. The timing ECO does not act on the slew misses that its end extraction
+  reads, and repairs slew only up to the limit. `make signoff` and `make release` give B11 only
+  with `NUM_CORES=14`; with 8 threads they are not shown to pass.
+- The trial ECO in rounds (commit 20e99bb, backed out) touched 515 nets against 267, and its
+  router's markers on nets that kept their wires fell to 2,050 and then rose past 3,000 after its
+  pass 56, each pass taking up to 10 minutes.
 
 Release 1.0.1 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)):
 
