@@ -59,11 +59,12 @@ routed database. Round 1's swaps equalled B12's (18 setup, 10 hold; setup +6.2 p
 +5.1 ps at FF after them; 36 slew misses, worst 443.9 ps). With the margin it changed 28 cells and
 routed 515 nets again (B12: 16 cells, 267 nets). Its router stopped once on a pin without an
 access point (``core.stage1.r0_lane[7].lane_valid$_DFF_P_/SE``, as in B11), and its passes then
-left 7,919, 2,377, 2,211, 2,059 and 2,050 markers, 2,050 to 2,122 for the next 45 passes, then
-2,347 and 3,212 and 3,052 after passes 56 to 58, each of those passes taking up to 10 minutes.
-At 06:10 UTC, 1 h 43 min after it started, the round had not ended, and the trial was backed out
-of main (the stage would add more than an hour to ``make signoff`` without a result to show for
-it). Main's flow is f4c6cfc's again.
+left 7,919, 2,377, 2,211, 2,059 and 2,051 markers after passes 0 to 4 (counted from 0), 2,046 to
+2,122 after passes 5 to 48, 2,443 to 2,347 after passes 49 to 56, and 3,212 and 3,052 after
+passes 57 and 58, the last passes taking up to 10 minutes each. The round had not ended after
+1 h 43 min, and the trial was backed out of main (the stage would add more than an hour to
+``make signoff`` without a result to show for it) and then stopped in its router's pass 59, at
+06:11 UTC. Main's flow is f4c6cfc's again.
 
 Not done
 ========
@@ -74,4 +75,4 @@ Not done
   cause is not shown.
 - The trial's round 1 did not end, so nothing about its slew is known.
 - The ECO router's markers on nets that kept their wires (runs/release_1_0_1.rst) are not
-  explained; in the trial they grew after pass 56.
+  explained; in the trial they grew from pass 49 on.

@@ -192,8 +192,8 @@ Main after release 1.0.1 ([runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst)):
   reads, and repairs slew only up to the limit. `make signoff` and `make release` give B11 only
   with `NUM_CORES=14`; with 8 threads they are not shown to pass.
 - The trial ECO in rounds (commit 20e99bb, backed out) touched 515 nets against 267, and its
-  router's markers on nets that kept their wires fell to 2,050 and then rose past 3,000 after its
-  pass 56, each pass taking up to 10 minutes.
+  router's markers on nets that kept their wires fell to about 2,050 and then rose past 3,000 after
+  its pass 57, each pass then taking up to 10 minutes; it was stopped in pass 59.
 
 Release 1.0.1 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)):
 
