@@ -143,7 +143,8 @@ sign-off. R3 is ``make release NUM_CORES=14`` on the build folder that held B11 
 23 s, nothing rebuilt), whose R3 SO and R3E SO rows are its ``--release`` sign-off runs; every
 recorded figure equals B11 SO's and E3 SO's.
 B12 is ``make signoff`` on a clean clone of f4c6cfc with the default 8 threads; its DR row is the
-timing ECO's start extraction, with the routing stage's router's own marker count. Its ECO was
-killed before its end (out of memory), so it has no later row. The trial ECO in rounds on B12's
+timing ECO's start extraction, with the routing stage's router's own marker count. Its timing ECO,
+run again alone, ended with B11's figures (+4.9 ps, +5.1 ps, no slew miss, 877 router markers);
+it was not finished or signed off, so it has no later row. The trial ECO in rounds on B12's
 routed database (commit 20e99bb, backed out) had not ended its first round when it was stopped,
 so it has no row.

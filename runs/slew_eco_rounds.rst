@@ -30,8 +30,15 @@ and 10 hold swaps, 16 new, moved or resized cells, 267 nets to route again.
 
 That ECO session was then killed by the kernel (out of memory, 26.8 GB) in its router's first
 pass, because the trial ECO below was started beside it and its router took 27.3 GB. So B12 did
-not reach sign-off here, and the failure above was not repeated on this machine. Where it comes
-from is therefore not shown; what the stage leaves unchecked is below.
+not reach sign-off here.
+
+The timing ECO was then run again alone (``make eco NUM_CORES=8`` in the same clone, 06:11 to
+06:51 UTC). It made the same repair, its router left 3,689, 995, 958, 886 and then 877 markers
+after each of its remaining passes, as B11's did, and its end extraction read setup +4.9 ps at SS,
+hold +5.1 ps at FF and no slew or capacitance miss, B11's figures. So on this machine the build
+on 8 threads gives B11's figures to the end of the timing ECO, by the stage's own extraction;
+the finishing stage and sign-off were not run on it, so the two misses above were not repeated
+here, and where they come from is not shown. What the stage leaves unchecked is below.
 
 What the timing ECO does not check
 ==================================
@@ -71,8 +78,8 @@ Not done
 
 - The two slew misses are not cleared, and main's ``make signoff`` on 8 threads is not shown to
   pass; B11's figures stand only for ``NUM_CORES=14``.
-- B12's own timing ECO was killed before its end, so the failure was not repeated here and its
-  cause is not shown.
+- B12 was not finished or signed off, so the failure was not repeated here and its cause is not
+  shown; to the end of its timing ECO it equals B11 by the stage's own extraction.
 - The trial's round 1 did not end, so nothing about its slew is known.
 - The ECO router's markers on nets that kept their wires (runs/release_1_0_1.rst) are not
   explained; in the trial they grew from pass 49 on.

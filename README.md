@@ -19,9 +19,9 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 checkout of f4c6cfc, with `NUM_CORES` at its default of 8, it failed sign-off's slew check at SS
 in both modes on two machines elsewhere: `wire13116/A` 359.4 ps and
 `core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps, against 320 ps (misses). Main's flow is
-still that commit's. Here the same build (run B12) gave B11's figures at every stage up to the
-timing ECO's router, whose session was then killed (out of memory), so the failure was not
-repeated and its cause is not shown. The timing ECO writes its database whatever slew its own end
+still that commit's. Here the same build (run B12) gave B11's figures at every stage to the end of
+the timing ECO (its own extraction: +4.9 ps setup, +5.1 ps hold, no slew miss); it was not
+finished or signed off, so the failure was not repeated and its cause is not shown. The timing ECO writes its database whatever slew its own end
 extraction reads. A timing ECO in rounds, each judged on its own extraction with slew held 5%
 under the limit (commit 20e99bb), had not ended its first round after 1 h 40 min on B12's route
 and was backed out. Record: [runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst). The
@@ -57,8 +57,8 @@ derated over the macros for global routing.
 
 Release 1.0.1 is rebuilt from a clean checkout of commit f4c6cfc by `make release NUM_CORES=14`
 (not timed for this release; Use below). With the default of 8 threads, a clean build of that
-commit failed sign-off on slew elsewhere (above); here every stage up to the timing ECO's router
-gave B11's figures on 8 threads too (run B12). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
+commit failed sign-off on slew elsewhere (above); here every stage to the end of the timing ECO
+gave B11's figures on 8 threads too (run B12, not signed off). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
 
     git checkout e5392fc
     make release NUM_CORES=14
@@ -186,9 +186,9 @@ Main after release 1.0.1 ([runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst)):
 - **Slew on 8 threads (miss).** Commit f4c6cfc built with the default 8 threads failed
   sign-off's slew check at SS in both modes: `wire13116/A` 359.4 ps and
   `core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps against 320 ps (two machines elsewhere).
-  Here the same build (B12) gave B11's figures up to the timing ECO's router; that ECO was then
-  killed (out of memory beside a trial of another ECO), so the failure was not repeated and its
-  cause is not shown. The timing ECO does not act on the slew misses that its end extraction
+  Here the same build (B12) gave B11's figures to the end of the timing ECO, by its own
+  extraction; it was not finished or signed off, so the failure was not repeated and its cause
+  is not shown. The timing ECO does not act on the slew misses that its end extraction
   reads, and repairs slew only up to the limit. `make signoff` and `make release` give B11 only
   with `NUM_CORES=14`; with 8 threads they are not shown to pass.
 - The trial ECO in rounds (commit 20e99bb, backed out) touched 515 nets against 267, and its
