@@ -43,7 +43,7 @@ KEY_FILES_route = flow/scripts/route.tcl
 KEY_SETTINGS_route = $(ROUTE_END_ITER)
 KEY_FILES_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	flow/constraints/rename.sdc
-KEY_SETTINGS_eco = $(ROUTE_END_ITER)
+KEY_SETTINGS_eco = $(ROUTE_END_ITER) $(ECO_ROUNDS)
 KEY_FILES_finish = flow/scripts/finish.tcl
 
 $(BACKEND_STAMPS)/stitch.key: $(STAMPS)/place.key
@@ -95,10 +95,58 @@ $(BACKEND_BUILD)/5_route.odb: $(BACKEND_STAMPS)/route.key | $(BACKEND_BUILD)/5_1
 		ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Timing ECO on the routed database
+# The ECO runs in rounds of flow/scripts/eco.tcl, each on the database and extraction that the one
+# before it wrote, until a round's own extraction finds no miss ("clean") or ECO_ROUNDS rounds have
+# run. The last round's database is the stage's. Where the last round is still "unmet", the stage
+# says so and goes on, so that sign-off judges the database and reports each miss with its figure.
+ECO_ROUNDS ?= 3
 $(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.key | $(BACKEND_BUILD)/5_route.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco_extract.tcl) RUN_LOG_NAME_STEM=5_3_eco_extract
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
-		ECO_ROUTE_TCL=$(call snapshot,eco_route.tcl) ROUTE_END_ITER=$(ROUTE_END_ITER)
+	rm -f $(BACKEND_BUILD)/5_3_eco_round*
+	round=1; while :; do \
+	  $(BACKEND_ORFS) run RUN_SCRIPT=$(call snapshot,eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_round$$round \
+	    ECO_ROUND=$$round ECO_ROUTE_TCL=$(call snapshot,eco_route.tcl) ROUTE_END_ITER=$(ROUTE_END_ITER) || exit 1; \
+	  verdict=$$(cat $(BACKEND_BUILD)/5_3_eco_round$$round.status) || exit 1; \
+	  case "$$verdict" in clean|unmet) ;; *) echo "eco: round $$round wrote no verdict"; exit 1;; esac; \
+	  if [ "$$verdict" = clean ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	echo "eco: $$round rounds, the last one $$verdict"; \
+	if [ "$$verdict" = unmet ]; then \
+	  echo "eco: UNMET after $$round rounds; the misses are in $(BACKEND_BUILD)/reports/5_3_eco_round$${round}_electrical.rpt"; \
+	fi; \
+	cp $(BACKEND_BUILD)/5_3_eco_round$$round.odb $@
+
+# Faults of the ECO's later rounds
+# Each slows the driver of the pin nearest its slew limit in round 1's database
+# (tests/faults/eco_slow_driver.tcl) and runs round 2 on it, in a folder of its own under
+# ECO_FAULT_BUILD. In eco-fault-repaired round 2 must mend the miss and end "clean"; in
+# eco-fault-held the slowed cell and its net are marked do-not-touch, and round 2 must end "unmet".
+# Each takes one detailed route of the ECO's touched nets.
+ECO_FAULT_BUILD ?= build/eco_fault
+.PHONY: eco-fault-repaired eco-fault-held
+eco-fault-repaired: ECO_FAULT_HOLD = 0
+eco-fault-repaired: ECO_FAULT_EXPECT = clean
+eco-fault-held: ECO_FAULT_HOLD = 1
+eco-fault-held: ECO_FAULT_EXPECT = unmet
+eco-fault-repaired eco-fault-held: $(BACKEND_BUILD)/5_3_eco.odb
+	rm -rf $(ECO_FAULT_BUILD)/$@
+	mkdir -p $(ECO_FAULT_BUILD)/$@/scripts
+	cp flow/scripts/eco.tcl flow/scripts/eco_route.tcl tests/faults/eco_slow_driver.tcl $(ECO_FAULT_BUILD)/$@/scripts/
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FAULT_BUILD)/$@ RESULTS_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@ \
+		LOG_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/logs REPORTS_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/reports \
+		OBJECTS_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/objects \
+		run RUN_SCRIPT=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/scripts/eco_slow_driver.tcl RUN_LOG_NAME_STEM=fault \
+		ECO_FAULT_DB=$(CURDIR)/$(BACKEND_BUILD)/5_3_eco_round1.odb \
+		ECO_FAULT_SPEF=$(CURDIR)/$(BACKEND_BUILD)/objects/5_3_eco_round1.spef ECO_FAULT_HOLD=$(ECO_FAULT_HOLD)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FAULT_BUILD)/$@ RESULTS_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@ \
+		LOG_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/logs REPORTS_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/reports \
+		OBJECTS_DIR=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/objects \
+		run RUN_SCRIPT=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_round2 \
+		ECO_ROUND=2 ECO_ROUTE_TCL=$(CURDIR)/$(ECO_FAULT_BUILD)/$@/scripts/eco_route.tcl ROUTE_END_ITER=$(ROUTE_END_ITER)
+	@verdict=$$(cat $(ECO_FAULT_BUILD)/$@/5_3_eco_round2.status) || exit 1; \
+	  if [ "$$verdict" = $(ECO_FAULT_EXPECT) ]; then echo "$@: PASS, round 2 $$verdict"; \
+	  else echo "$@: FAIL, round 2 $$verdict where $(ECO_FAULT_EXPECT) was expected"; exit 1; fi
 
 # Final database, netlist and parasitics
 $(BACKEND_BUILD)/6_final.odb: $(BACKEND_STAMPS)/finish.key | $(BACKEND_BUILD)/5_3_eco.odb

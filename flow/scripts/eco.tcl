@@ -2,12 +2,38 @@
 
 # The routed database is extracted, and the last setup misses at the slow corner and hold misses
 # at the fast corner are first repaired by swapping cells to another threshold-voltage flavour of
-# the same layout, which needs no routing. What is left (setup, hold, slew and capacitance misses at both corners) is repaired
-# with cells placed in the gaps, and only the nets whose pins changed or moved, and the signal
-# nets of the routing stage's last markers, are routed again. With nothing left to repair and no
-# marker the database is written with its wires unchanged.
+# the same layout, which needs no routing. What is left (setup, hold, slew and capacitance misses
+# at both corners) is repaired with cells placed in the gaps, and only the nets whose pins changed
+# or moved, and the signal nets of the routing stage's last markers, are routed again. With
+# nothing left to repair and no marker the database is written with its wires unchanged.
+#
+# The stage runs in rounds (flow/backend.mk), each a session of this script: round 1 starts from
+# the routed database and its extraction, and each later round from the database and the
+# extraction that the round before it wrote. A round that repaired and routed extracts what it
+# wrote and judges it on that extraction. Each round writes its verdict to 5_3_eco_roundN.status:
+# "clean" when no setup path at the slow corner, no hold path at the fast corner and no pin's slew
+# or capacitance misses its limit, "unmet" otherwise; after an unmet round the next one repairs
+# what is left. Rerouted nets are repaired on global-route estimates and only judged on the
+# extraction afterwards, so a rerouted net can end over its limit; a later round then repairs it
+# on its extracted wires.
 set_thread_count $::env(NUM_CORES)
-read_db $::env(RESULTS_DIR)/5_route.odb
+set round $::env(ECO_ROUND)
+if {![string is integer -strict $round] || $round < 1} {
+  error "eco: ECO_ROUND must be a round number from 1, not '$round'"
+}
+set objects $::env(OBJECTS_DIR)
+if {$round == 1} {
+  set start_db $::env(RESULTS_DIR)/5_route.odb
+  set spef $objects/5_3_eco_start.spef
+} else {
+  set start_db $::env(RESULTS_DIR)/5_3_eco_round[expr {$round - 1}].odb
+  set spef $objects/5_3_eco_round[expr {$round - 1}].spef
+}
+set tag 5_3_eco_round$round
+set out_db $::env(RESULTS_DIR)/$tag.odb
+set status_file $::env(RESULTS_DIR)/$tag.status
+file delete -force $status_file
+read_db $start_db
 # Every legalization keeps a free site on either side of each cell, as placement did.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -60,9 +86,8 @@ proc report_corners {stage} {
 # session of its own (flow/scripts/eco_extract.tcl), and this one reads its SPEF and extracts only
 # after the database is written. Each corner reads its own copy with -corner, so that the fast
 # corner is not timed with the slow one's wires.
-set spef $::env(OBJECTS_DIR)/5_3_eco_start.spef
 if {![file exists $spef]} {
-  error "eco: the routed database's extraction $spef is missing"
+  error "eco: the start database's extraction $spef is missing"
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -82,58 +107,73 @@ report_corners eco_start
 # Margins
 # Sign-off extracts the layout itself. The ECO repairs to 5 ps of setup and 5 ps of hold, which
 # covers the small gap between the two extractions without buffering paths that already pass.
+# Slew and capacitance are repaired to each pin's limit, as repair_design does by default.
 set setup_margin 5
 set hold_margin 5
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: $slew_misses slew and $cap_misses capacitance misses"
+# The worst pin's slew, its limit and the number of pins over their slew and capacitance limits
+proc report_electrical {stage} {
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts [format "%s: worst slew %.1f ps against %.1f ps, %d pins over their slew limit, %d over their\
+    capacitance limit" $stage [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] \
+    [sta::max_slew_check_limit] $slew_misses $cap_misses]
+  return [list $slew_misses $cap_misses]
+}
+report_electrical eco_start
 # The routing stage's last markers
 # The router's final report names the nets of each marker it could not clear. Every signal net
 # named there loses its wires and is routed again below with the touched nets. A line that is
 # neither a marker's type, its sources nor its box, or a net that is not in the database, stops
 # the stage, so that an unread report never passes as a clean route.
+# Only round 1 reads them; a later round starts from a database whose marker nets were routed again.
 set route_report $reports/5_route_drc.rpt
-if {![file exists $route_report]} {
+if {$round > 1} {
+  set route_report ""
+} elseif {![file exists $route_report]} {
   error "eco: the routing stage's marker report $route_report is missing"
 }
 set route_markers 0
 set marker_nets {}
-set handle [open $route_report]
-while {[gets $handle line] >= 0} {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[string match "violation type:*" $line]} {
-    incr route_markers
-  } elseif {[string match "srcs:*" $line]} {
-    foreach source [lrange [split $line] 1 end] {
-      if {$source eq ""} continue
-      if {![string match net:* $source]} continue
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {"\\" ""} $name]]
+if {$route_report ne ""} {
+  set handle [open $route_report]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match "violation type:*" $line]} {
+      incr route_markers
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange [split $line] 1 end] {
+        if {$source eq ""} continue
+        if {![string match net:* $source]} continue
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {"\\" ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          close $handle
+          error "eco: marker net $name of $route_report is not in the database"
+        }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set marker_nets [$net getName] $net
       }
-      if {$net eq "NULL"} {
-        close $handle
-        error "eco: marker net $name of $route_report is not in the database"
-      }
-      if {[$net getSigType] in {POWER GROUND}} continue
-      dict set marker_nets [$net getName] $net
+    } elseif {![string match "bbox =*" $line]} {
+      close $handle
+      error "eco: unread line in $route_report: $line"
     }
-  } elseif {![string match "bbox =*" $line]} {
-    close $handle
-    error "eco: unread line in $route_report: $line"
   }
+  close $handle
 }
-close $handle
-puts "eco: routing stage left $route_markers markers on [dict size $marker_nets] signal nets"
+if {$route_report ne ""} {
+  puts "eco: routing stage left $route_markers markers on [dict size $marker_nets] signal nets"
+}
 
 # Hold by threshold-voltage swap
 # The kit's three flavours of a cell (SLVT, LVT, RVT) have one layout but for the implant layers:
 # their LEF views differ in nothing else, pins, obstructions and size included. A cell swapped to
 # another flavour therefore keeps every wire and access point and needs no routing. Each hold miss
-# at the fast corner is repaired this way first, in two phases, each of up to three rounds over
-# the misses left. Every swap is written to 5_3_eco_vt_swaps.rpt, and what the swaps cannot repair
+# at the fast corner is repaired this way first, in two phases, each of up to three passes over
+# the misses left. Every swap is written to 5_3_eco_roundN_vt_swaps.rpt, and what the swaps cannot repair
 # goes to the buffering repair and the router below.
 #
 # Data paths: the cells of the miss's path, from the endpoint back to the launching register, are
@@ -257,12 +297,12 @@ proc setup_work {setup_margin} {
 # Swap for setup first
 # A setup miss left by the route is mended the same way, one flavour faster along its data path, so
 # that it needs no routing either. A swap is kept under the same rule as for the hold misses.
-set swap_report [open $reports/5_3_eco_vt_swaps.rpt w]
+set swap_report [open $reports/${tag}_vt_swaps.rpt w]
 set swaps(setup) 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   set work [setup_work $setup_margin]
   if {[llength $work] == 0} break
-  puts "eco: setup path swaps, round $round: [expr {[llength $work] / 2}] setup endpoints under\
+  puts "eco: setup path swaps, pass $pass: [expr {[llength $work] / 2}] setup endpoints under\
     $setup_margin ps at the slow corner"
   set progress 0
   foreach {endpoint tries} $work {
@@ -290,10 +330,10 @@ puts "eco: $swaps(setup) swaps on setup paths"
 puts $swap_report "# Threshold-voltage swaps of the timing ECO (phase, cell, master before, master after, endpoint)"
 foreach phase {data clock} {
   set swaps($phase) 0
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
     set work [hold_work $phase $hold_margin]
     if {[llength $work] == 0} break
-    puts "eco: $phase path swaps, round $round: [expr {[llength $work] / 2}] hold endpoints under\
+    puts "eco: $phase path swaps, pass $pass: [expr {[llength $work] / 2}] hold endpoints under\
       $hold_margin ps at the fast corner"
     set progress 0
     foreach {endpoint tries} $work {
@@ -331,13 +371,34 @@ foreach phase {data clock} {
 }
 close $swap_report
 lassign [report_corners eco_after_swaps] worst_setup worst_hold
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
+lassign [report_electrical eco_after_swaps] slew_misses cap_misses
+
+# Write the round's verdict
+proc write_status {verdict} {
+  global status_file
+  set handle [open $status_file w]
+  puts $handle $verdict
+  close $handle
+  puts "eco: round $::env(ECO_ROUND) $verdict"
+}
+# Judge the round's result on the parasitics loaded: "clean" with no setup path at the slow corner,
+# no hold path at the fast corner and no pin over its slew or capacitance limit, "unmet" otherwise.
+# The pins over their limits are written to 5_3_eco_roundN_electrical.rpt.
+proc judge_round {} {
+  global reports tag
+  lassign [report_corners eco_end] worst_setup worst_hold
+  lassign [report_electrical eco_end] slew_misses cap_misses
+  report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.rpt
+  write_status [expr {$worst_setup >= 0 && $worst_hold >= 0 && $slew_misses == 0 && $cap_misses == 0 ? \
+    "clean" : "unmet"}]
+}
 
 if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $slew_misses == 0 && \
     $cap_misses == 0 && $route_markers == 0} {
   puts "eco: nothing left to repair by buffering or routing"
-  write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  write_db $out_db
+  file copy -force $spef $objects/$tag.spef
+  write_status clean
   exit
 }
 
@@ -442,6 +503,18 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# A repair that changed no cell leaves nothing to route: the database is written with its wires,
+# its fillers put back, and judged on the extraction that the round started from.
+if {[dict size $touched] == 0} {
+  puts "eco: the repair changed no cell and no net; nothing is routed again"
+  filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
+  global_connect
+  check_placement -verbose
+  write_db $out_db
+  file copy -force $spef $objects/$tag.spef
+  judge_round
+  exit
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -453,7 +526,7 @@ puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $nei
 
 # Route the touched nets
 # The router is handed only the nets without wires (flow/scripts/eco_route.tcl).
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ROUTE_END_ITER, as in the routing stage, stops the router after the pass of that number.
@@ -462,19 +535,19 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
 source $::env(ECO_ROUTE_TCL)
-set eco_markers [eco_detailed_route eco $reports/5_3_eco_drc.rpt $drt_args]
+set eco_markers [eco_detailed_route eco $reports/${tag}_drc.rpt $drt_args]
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
 
 # Time the result on a fresh extraction, after the database is written
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
+# The next round, if any, starts from this database and this extraction.
+write_db $out_db
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/5_3_eco_end.spef
+set spef $objects/$tag.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_corners eco_end
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
+judge_round
