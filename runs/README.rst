@@ -89,6 +89,10 @@ R3E SO   0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0      
 B12 CTS  0c32891      clock tree    +18.0 / 0             +9.0 fast      not run       not run  not read  not read      not read  slew_eco_rounds
 B12 GR   0c32891      global route  +5.3 / 0              +10.0 fast     0             not run  not read  not read      not read  slew_eco_rounds
 B12 DR   0c32891      route         -17.7 / -59.5         +0.7 fast      not read      0        not read  not read      not read  slew_eco_rounds
+B12 SO   0c32891      sign-off      not run               not run        not run       not run  not read  not read      not read  slew_eco_rounds
+B12R DR  0c32891      ECO round 1   +4.9 / 0              +5.1 fast      not read      877      not read  59,612        not read  slew_eco_rounds
+B12R SO  0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     slew_eco_rounds
+B12F DR  0c32891      ECO round 2   +7.2 / 0              +5.1 fast      not read      0        not read  not read      not read  slew_eco_rounds
 ======== ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
 Area is the synthesized area with macros for S rows, and cells, taps and macros over the
@@ -144,7 +148,12 @@ sign-off. R3 is ``make release NUM_CORES=14`` on the build folder that held B11 
 recorded figure equals B11 SO's and E3 SO's.
 B12 is ``make signoff`` on a clean clone of f4c6cfc with the default 8 threads; its DR row is the
 timing ECO's start extraction, with the routing stage's router's own marker count. Its timing ECO,
-run again alone, ended with B11's figures (+4.9 ps, +5.1 ps, no slew miss, 877 router markers);
-it was not finished or signed off, so it has no later row. The trial ECO in rounds on B12's
-routed database (commit 20e99bb, backed out) had not ended its first round when it was stopped,
-so it has no row.
+run again alone, ended with B11's figures (+4.9 ps, +5.1 ps, no slew miss, 877 router markers).
+B12 SO is sign-off's electrical check alone on B12 finished with f4c6cfc's scripts (PASS, 13 of 13
+items, worst slew 318.2 ps at SS); the other groups were not run. B12R is ``make signoff`` of
+commit 937cddc (the timing ECO in rounds) on 8 threads in the clone that held B12, from B12's
+routed database: its DR row is round 1's own extraction with its router's own marker count, and
+its SO row the frozen level's sign-off run (SIGNOFF PASS rename, 30 passed). B12F DR is round 2 on
+the repaired test fault (a driver slowed in round 1's database, whose bytes B12R's round 1 wrote
+again), by its own extraction and router. The trial ECO in rounds on B12's routed database (commit 20e99bb, backed out) had not
+ended its first round when it was stopped, so it has no row.

@@ -15,17 +15,22 @@ and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Open: `make signoff` with the default 8 threads fails sign-off on slew.** From a clean
-checkout of f4c6cfc, with `NUM_CORES` at its default of 8, it failed sign-off's slew check at SS
-in both modes on two machines elsewhere: `wire13116/A` 359.4 ps and
-`core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps, against 320 ps (misses). Main's flow is
-still that commit's. Here the same build (run B12) gave B11's figures at every stage to the end of
-the timing ECO (its own extraction: +4.9 ps setup, +5.1 ps hold, no slew miss); it was not
-finished or signed off, so the failure was not repeated and its cause is not shown. The timing ECO writes its database whatever slew its own end
-extraction reads. A timing ECO in rounds, each judged on its own extraction with slew held 5%
-under the limit (commit 20e99bb), had not ended its first round after 1 h 40 min on B12's route
-and was backed out. Record: [runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst). The
-sign-off below was made with `NUM_CORES=14`.
+**Open: two slew misses reported from a build elsewhere.** From a clean checkout of f4c6cfc, with
+`NUM_CORES` at its default of 8, `make signoff` failed sign-off's slew check at SS in both modes
+on two machines elsewhere: `wire13116/A` 359.4 ps and `core.stage1.s1_lane[4].uop[33]$_DFF_P_/D`
+328.1 ps, against 320 ps (misses, not repeated here). Here the same build (run B12) passed
+sign-off's electrical check, worst 318.2 ps at `_59805_/A`, with those two pins at 41.8 ps and
+124.9 ps: the layout built there differs from this machine's, and why was not found (here the
+checkout's path changed no database up to placement, and 8 threads gave the figures of 14 at every
+stage). The timing ECO now runs in rounds: each later round repairs, on its own extraction, what
+the round before left over a limit, and a last round still over one is printed as UNMET and left
+to sign-off. On this machine B12's route ends clean in round 1 with the database that f4c6cfc
+wrote, and in `make signoff` of this flow on 8 threads (run B12R) the frozen level gave **SIGNOFF
+PASS rename** (30 passed) with B11's figures and passed its own checks; the ECO level's part had
+not ended when this was written. With a driver slowed by a test fault (365.0 ps), round 2 buffered
+the net, routed 14 nets again and ended clean (316.8 ps); with the slowed cell held do-not-touch
+it ended unmet. Whether the rounds clear the two misses on the machines where they were seen is
+not shown. Record: [runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst).
 
 **Release 1.0.1: both levels pass sign-off: `rename` (the frozen design, run B11 with its timing
 ECO) and `rename_eco` (the ECO for integer register 0 on it, run E3).** Release 1.0.1 mends the
@@ -57,8 +62,8 @@ derated over the macros for global routing.
 
 Release 1.0.1 is rebuilt from a clean checkout of commit f4c6cfc by `make release NUM_CORES=14`
 (not timed for this release; Use below). With the default of 8 threads, a clean build of that
-commit failed sign-off on slew elsewhere (above); here every stage to the end of the timing ECO
-gave B11's figures on 8 threads too (run B12, not signed off). The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
+commit failed sign-off on slew elsewhere (above); here the same build on 8 threads (run B12) gave
+B11's figures at every stage and passed sign-off's electrical check. The previous release, 1.0 (commit e5392fc), is rebuilt from its own commit:
 
     git checkout e5392fc
     make release NUM_CORES=14
@@ -137,7 +142,7 @@ and `--release`.
 | Setup, SS / TT / FF | 0 or better | +4.9 / +237.6 / +355.1 ps (func); shift over 4.39 ns, `scan_en` included | +5.0 / +237.9 / +355.4 ps; shift over 4.39 ns | +9.4 / +294.5 / +370.0 ps (func; shift over 4.4 ns) | +13.5 / +294.5 / +372.3 ps |
 | Hold, both modes, SS / TT / FF | 0 or better | +18.9 / +10.7 / +5.1 ps | +19.0 / +11.0 / +5.1 ps | +6.6 / +10.2 / +6.2 ps | +7.8 / +9.7 / +2.8 ps |
 | `scan_en` at SE and test-enable pins, shift, SS / TT / FF (own) | 0 or better | setup +4,395.9 / +4,492.7 / +4,555.1 ps, hold +49.3 / +48.6 / +42.4 ps | setup +4,396.7 / +4,494.1 / +4,556.0 ps, hold +49.2 / +49.6 / +43.2 ps | not timed | not timed |
-| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 318.2 ps at SS); the same commit built on 8 threads elsewhere: 2 misses at SS, worst 359.4 ps (miss) | 0 misses (worst 317.6 ps at SS) | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
+| Slew and capacitance, every corner | at most 320 ps, Liberty's caps | 0 misses (worst 318.2 ps at SS; the same on 8 threads here, B12 and B12R); the same commit built on 8 threads elsewhere: 2 misses at SS, worst 359.4 ps (miss, not repeated here) | 0 misses (worst 317.6 ps at SS) | 0 misses (worst 313 ps at SS) | 0 misses (worst 314 ps) |
 | Clock slew at TT | at most 60 ps | 28.2 ps | 28.2 ps | 56.8 ps | 56.8 ps |
 | Port registers' clock arrival from the mean (sign-off, func) | within 62.5 ps | 45.6 / 40.5 / 37.5 ps (SS / TT / FF) | 44.7 / 39.9 / 36.9 ps | 37.9 / 39.4 / 40.5 ps | 41.2 / 42.3 / 43.2 ps |
 | IR drop, bumps as sources | at most 3% per rail | VDD 2.51%, VSS 2.45% | VDD 2.51%, VSS 2.45% | VDD 2.51%, VSS 2.44% | VDD 2.51%, VSS 2.44% |
@@ -183,14 +188,18 @@ estimates from placement or global-route parasitics, not sign-off's.
 
 Main after release 1.0.1 ([runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst)):
 
-- **Slew on 8 threads (miss).** Commit f4c6cfc built with the default 8 threads failed
-  sign-off's slew check at SS in both modes: `wire13116/A` 359.4 ps and
-  `core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps against 320 ps (two machines elsewhere).
-  Here the same build (B12) gave B11's figures to the end of the timing ECO, by its own
-  extraction; it was not finished or signed off, so the failure was not repeated and its cause
-  is not shown. The timing ECO does not act on the slew misses that its end extraction
-  reads, and repairs slew only up to the limit. `make signoff` and `make release` give B11 only
-  with `NUM_CORES=14`; with 8 threads they are not shown to pass.
+- **Slew misses of a build elsewhere (miss).** Commit f4c6cfc built with the default 8 threads
+  failed sign-off's slew check at SS in both modes on two machines elsewhere: `wire13116/A`
+  359.4 ps and `core.stage1.s1_lane[4].uop[33]$_DFF_P_/D` 328.1 ps against 320 ps. Here the same
+  build (B12) passed sign-off's electrical check (318.2 ps worst; those pins 41.8 ps and 124.9 ps),
+  so the layout built there is another, and why was not found. The timing ECO in rounds repairs
+  what its own extraction finds over a limit after a reroute (shown on a test fault here), but
+  it is not shown that it clears those two misses there; they stay open until a build on such a
+  machine passes. A miss that three rounds leave is printed as UNMET and the stage goes on to
+  sign-off.
+- The rounds repair slew only up to the limit (no margin), as before; the worst data slew is
+  318.2 ps at SS against 320 ps on this machine's layout. A later round costs one more detailed
+  route of the touched nets (16 min 37 s for 14 nets in the repaired fault).
 - The trial ECO in rounds (commit 20e99bb, backed out) touched 515 nets against 267, and its
   router's markers on nets that kept their wires fell to about 2,050 and then rose past 3,000 after
   its pass 57, each pass then taking up to 10 minutes; it was stopped in pass 59.
@@ -358,6 +367,14 @@ router (in the routing and ECO stages) after its pass N, counted from 0, and kee
 may not be clean. B6 and B7 were built with `ROUTE_END_ITER=0`, their ECO stages stopped by hand
 and their `5_3_eco.odb` copied from `5_route.odb`, as their run records say. The detailed router
 takes about 24 GB, so two router runs do not fit in this machine's 47 GB side by side.
+The timing ECO stage (`make eco`) runs `flow/scripts/eco.tcl` in rounds, up to `ECO_ROUNDS`
+(default 3): round 1 on the routed database, each later round on the database and extraction of
+the round before, until a round's own extraction finds no setup miss at SS, no hold miss at FF and
+no pin over its slew or capacitance limit (`5_3_eco_roundN.status`: clean or unmet; the pins over
+their limits in `reports/5_3_eco_roundN_electrical.rpt`). `make eco-fault-repaired` and
+`make eco-fault-held` slow a driver in round 1's database (`tests/faults/eco_slow_driver.tcl`)
+and run round 2 on it in `build/eco_fault/`: the first must end clean, the second (the cell held
+do-not-touch) unmet. Each takes one router run.
 
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs
   `signoff run signoff/rename.toml` (every check, both modes, the SS, TT and FF corners) and
