@@ -92,6 +92,7 @@ B12 DR   0c32891      route         -17.7 / -59.5         +0.7 fast      not rea
 B12 SO   0c32891      sign-off      not run               not run        not run       not run  not read  not read      not read  slew_eco_rounds
 B12R DR  0c32891      ECO round 1   +4.9 / 0              +5.1 fast      not read      877      not read  59,612        not read  slew_eco_rounds
 B12R SO  0c32891      sign-off      +4.9 / 0              +5.1 fast      0             pass     7,997     59,612        48.7%     slew_eco_rounds
+B12RE SO 0c32891+ECO  sign-off      +5.0 / 0              +5.1 fast      0             pass     7,999     59,632        48.7%     slew_eco_rounds
 B12F DR  0c32891      ECO round 2   +7.2 / 0              +5.1 fast      not read      0        not read  not read      not read  slew_eco_rounds
 ======== ===========  ============  ====================  =============  ============  =======  ========  ============  ========  ==================
 
@@ -153,7 +154,8 @@ B12 SO is sign-off's electrical check alone on B12 finished with f4c6cfc's scrip
 items, worst slew 318.2 ps at SS); the other groups were not run. B12R is ``make signoff`` of
 commit 937cddc (the timing ECO in rounds) on 8 threads in the clone that held B12, from B12's
 routed database: its DR row is round 1's own extraction with its router's own marker count, and
-its SO row the frozen level's sign-off run (SIGNOFF PASS rename, 30 passed). B12F DR is round 2 on
+its SO row the frozen level's sign-off run (SIGNOFF PASS rename, 30 passed); B12RE SO is the
+ECO level's sign-off run in the same make (SIGNOFF PASS rename_eco, 31 passed). B12F DR is round 2 on
 the repaired test fault (a driver slowed in round 1's database, whose bytes B12R's round 1 wrote
 again), by its own extraction and router. The trial ECO in rounds on B12's routed database (commit 20e99bb, backed out) had not
 ended its first round when it was stopped, so it has no row.

@@ -168,10 +168,16 @@ routed database, and the ECO'd copy's synthesis (its test folder had changed).
   scan enable timing in shift at SS, TT and FF (setup +4,395.9 / +4,492.7 / +4,555.1 ps, hold
   +49.3 / +48.6 / +42.4 ps), scan shift (16 chains) and the four-state run (9 passed).
 - ECO level (the ECO for integer register 0, on 4 threads beside the frozen level's checks): its
-  global step touched 20 cells, as in E3; its detailed router (unchanged by 937cddc) left 1,734
-  and 82 markers after its first two passes, stopped on a pin without an access point, and began
-  again at 1,793. It had not ended when this record was written, so the ECO level has no sign-off
-  figure from this run.
+  global step touched 20 cells, as in E3. Its detailed router (unchanged by 937cddc) left 1,734
+  and 82 markers after its first two passes, stopped on a pin without an access point
+  (``queue.slot_bank[10].lane_valid_q[0]$_DFF_P_/SE``), began again at 1,793, and then left 138,
+  98 and 69 and 67 after each later pass, as E3's did. **SIGNOFF PASS rename_eco, 31 passed**
+  (antenna, rebuilt and levels not applicable), report at 11:11: setup +5.0 / +237.9 / +355.4 ps,
+  hold +19.0 / +11.0 / +5.1 ps, worst slew 317.6 ps at SS, power 126.68 mW, wire 941,887 um,
+  59,632 placed cells, 20 of 62,442 instances touched: E3's figures. Its own checks passed
+  (floorplan check, clock report, scan enable timing, scan shift, touched-instance count).
+- ``make signoff`` ended with exit status 0 after 2 h 24 min 13 s (from B12's routed database,
+  not from an empty build folder).
 
 Not done
 ========

@@ -25,12 +25,13 @@ checkout's path changed no database up to placement, and 8 threads gave the figu
 stage). The timing ECO now runs in rounds: each later round repairs, on its own extraction, what
 the round before left over a limit, and a last round still over one is printed as UNMET and left
 to sign-off. On this machine B12's route ends clean in round 1 with the database that f4c6cfc
-wrote, and in `make signoff` of this flow on 8 threads (run B12R) the frozen level gave **SIGNOFF
-PASS rename** (30 passed) with B11's figures and passed its own checks; the ECO level's part had
-not ended when this was written. With a driver slowed by a test fault (365.0 ps), round 2 buffered
-the net, routed 14 nets again and ended clean (316.8 ps); with the slowed cell held do-not-touch
-it ended unmet. Whether the rounds clear the two misses on the machines where they were seen is
-not shown. Record: [runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst).
+wrote, and `make signoff` of this flow on 8 threads from B12's routed database (run B12R, exit 0
+in 2 h 24 min) gave **SIGNOFF PASS rename** (30 passed) and **SIGNOFF PASS rename_eco** (31
+passed), with B11's and E3's figures, and passed the own checks of both levels. With a driver
+slowed by a test fault (365.0 ps), round 2 buffered the net, routed 14 nets again and ended clean
+(316.8 ps); with the slowed cell held do-not-touch it ended unmet. Whether the rounds clear the
+two misses on the machines where they were seen is not shown. Record:
+[runs/slew_eco_rounds.rst](runs/slew_eco_rounds.rst).
 
 **Release 1.0.1: both levels pass sign-off: `rename` (the frozen design, run B11 with its timing
 ECO) and `rename_eco` (the ECO for integer register 0 on it, run E3).** Release 1.0.1 mends the
