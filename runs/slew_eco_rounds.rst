@@ -171,7 +171,7 @@ routed database, and the ECO'd copy's synthesis (its test folder had changed).
   global step touched 20 cells, as in E3. Its detailed router (unchanged by 937cddc) left 1,734
   and 82 markers after its first two passes, stopped on a pin without an access point
   (``queue.slot_bank[10].lane_valid_q[0]$_DFF_P_/SE``), began again at 1,793, and then left 138,
-  98 and 69 and 67 after each later pass, as E3's did. **SIGNOFF PASS rename_eco, 31 passed**
+  98, 69 and 69 markers, and 67 after each of its later passes, as E3's did. **SIGNOFF PASS rename_eco, 31 passed**
   (antenna, rebuilt and levels not applicable), report at 11:11: setup +5.0 / +237.9 / +355.4 ps,
   hold +19.0 / +11.0 / +5.1 ps, worst slew 317.6 ps at SS, power 126.68 mW, wire 941,887 um,
   59,632 placed cells, 20 of 62,442 instances touched: E3's figures. Its own checks passed
